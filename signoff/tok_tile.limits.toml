@@ -1,0 +1,28 @@
+# Pyramidpeak-TOK tile (tok_tile): the specification's limits for the hardened tile.
+# Eight copies sit on the switched supply VDD_TOK. Port budgets of this partition
+# follow the implementation and stand in the project's own configuration.
+kind = "block"
+kit = "asap7"
+
+# Planned size 20,000 cells a tile; this is the ceiling, twice that.
+cells = 40000
+
+[limits]
+# 3% at 1.25 times the dense-token power is 2.4% at that power; the tile takes 0.4 of it.
+ir_drop_pct = 0.4
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]

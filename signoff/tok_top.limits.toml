@@ -1,0 +1,80 @@
+# Pyramidpeak-TOK top (tok_top): the specification's limits for the block.
+kind = "block"
+kit = "asap7"
+
+# Planned size 13,000 cells of the top's own logic; this is the ceiling, twice that.
+cells = 26000
+
+[limits]
+# 3% at 1.25 times the dense-token power is 2.4% at that power; the top takes 2.0 of it.
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+# Each 64x64 two-port text SRAM counts 2 mW (an estimate).
+macro_mw.fakeregfile_64x64 = 2.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# Ingest streams, west: the DMA is distant, so both directions get 500 ps outside.
+[[timing.port]]
+name = "s_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Descriptor links, east.
+[[timing.port]]
+name = "m_desc_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# Text read ports, east.
+[[timing.port]]
+name = "txt_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+# APB4, south, on pclk.
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# One driver and load for every port, in every mode.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Sustained dense-token workload, all eight streams.
+[[goal]]
+figure = "bench_ingest_gbytes_per_s"
+min = 64.0
+
+# Ingest to descriptor, without backpressure, worst case over the workload.
+[[goal]]
+figure = "bench_latency_cycles"
+max = 14
