@@ -80,3 +80,37 @@ A read request (txt_ren[i] with the entry on txt_raddr[6i+5:6i]) is sampled on a
 txt_rdata[64i+63:64i] with txt_rvalid[i] high for one cycle, three edges later. A read of the entry that is written in
 the same SRAM cycle returns the old contents. The neighbour may read a descriptor's text until 40 cycles after the cycle
 in which that descriptor was accepted at the port.
+
+Ingest and descriptor handshakes
+--------------------------------
+
+Both links are AXI4-Stream. A beat moves on a rising edge with valid and ready both high, and valid never waits for
+ready. The stream ready (s_axis_tready[i]) is low while tile i is in reset, clamped, disabled or closing after its last
+TLAST, so no beat is accepted while the logic behind the port is in reset. Descriptors keep their order on each link
+whatever the pattern of m_desc_ready.
+
+The tile's in_ready and the descriptor slice's ready are each a flop on the sending side, used directly through its clamp
+by the receiving handshake. Registering a ready a second time would lose one beat and repeat another at every stall.
+
+Power
+-----
+
+After rst_n the tiles are off: tok_pwr_req is low and every tile output is clamped to 0. A power-up raises tok_pwr_req,
+waits for the synchronized tok_pwr_good and a settling count, starts the tile clocks with the tile resets held, then
+releases the resets and, in the same cycle, the clamps. Each tile also stays in reset until its descriptor slice is empty
+and 40 cycles have passed since that slice's last acceptance, so a restarted tile cannot rewrite text that a waiting
+descriptor still points to.
+
+A power-down closes each stream after its next TLAST beat. A stream that sends no TLAST within the close timeout has its
+open token ended by an empty TLAST window with the forced flag. The sequencer then waits until every tile, skid and
+descriptor slice is empty, clamps every tile output, holds the tile resets, stops the tile clocks and lowers
+tok_pwr_req.
+
+While a tile's clamps are closed, the in_valid and desc_ready signals into that tile are held at 0 as well, and they are
+released in the same cycle as the clamps. Without this a tile that leaves reset before its clamps open takes the beat
+that the ingest slice holds once in every cycle.
+
+An unrequested fall of tok_pwr_good is synchronized into clk and closes every clamp from one clocked flop. The board must
+lower tok_pwr_good at least 10 ns before VDD_TOK leaves its operating range, so the tile outputs are still valid while
+the fall crosses the synchronizer and the clamps close on a clock edge. While test_mode is 1 the clamps are open and
+tok_pwr_req is held high.
