@@ -80,5 +80,11 @@ set_multicycle_path -setup 4 -from $configuration_inputs
 set_multicycle_path -hold 3 -from $configuration_inputs
 
 # scan ports
-# The chains are stitched on the placed database in a later stage, so in this
-# netlist scan_in drives nothing and scan_out is tied low. Mode shift times them.
+# Scan data means nothing while scan_en is 0, but each chain ends on a flop
+# whose output reaches scan_out, so the ports get the forward budget.
+set scan_inputs [get_ports scan_in*]
+set_input_delay {*}$outside -max 200 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set scan_outputs [get_ports scan_out*]
+set_output_delay {*}$outside -max 200 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

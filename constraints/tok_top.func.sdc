@@ -99,12 +99,26 @@ set_multicycle_path -setup 4 -to $configuration_pins
 set_multicycle_path -hold 3 -to $configuration_pins
 
 # scan ports
-# Scan data means nothing while scan_en is 0, but the ports reach the tiles'
-# pins, so they get the tiles' forward budget. The top's own chains are stitched
-# on the placed database later, and mode shift times every chain.
-set scan_inputs [get_ports scan_in*]
-set_input_delay {*}$core -max 200 $scan_inputs
-set_input_delay {*}$core -min 0 $scan_inputs
-set scan_outputs [get_ports scan_out*]
-set_output_delay {*}$core -max 200 $scan_outputs
-set_output_delay {*}$core -min 0 $scan_outputs
+# Scan data means nothing while scan_en is 0, but the chains end on flops whose
+# outputs reach scan_out, and the tiles' chains start at their pins, so the clk
+# chains get the tiles' forward budget and the pclk chain (port 60) the APB one.
+set scan_core_inputs {}
+set scan_core_outputs {}
+foreach port [get_ports scan_in*] {
+  if {[get_full_name $port] ne "scan_in\[60\]"} {
+    lappend scan_core_inputs $port
+  }
+}
+foreach port [get_ports scan_out*] {
+  if {[get_full_name $port] ne "scan_out\[60\]"} {
+    lappend scan_core_outputs $port
+  }
+}
+set_input_delay {*}$core -max 200 $scan_core_inputs
+set_input_delay {*}$core -min 0 $scan_core_inputs
+set_output_delay {*}$core -max 200 $scan_core_outputs
+set_output_delay {*}$core -min 0 $scan_core_outputs
+set_input_delay {*}$bus -max 4000 [get_ports {scan_in[60]}]
+set_input_delay {*}$bus -min 0 [get_ports {scan_in[60]}]
+set_output_delay {*}$bus -max 4000 [get_ports {scan_out[60]}]
+set_output_delay {*}$bus -min 0 [get_ports {scan_out[60]}]

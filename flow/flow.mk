@@ -19,8 +19,8 @@ TOP_FLOW = DESIGN_CONFIG=flow/tok_top/config.mk WORK_HOME=build/tok_top FLOW_VAR
 	TILE_RESULTS=$(TILE_RESULTS) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 TOP_RESULTS = build/tok_top/results/asap7/tok_top/base
 
-.PHONY: tile-synth tile-floorplan tile-place tile-abstract
-.PHONY: top-synth top-floorplan top-place check-floorplan
+.PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-cts tile-route tile-final tile-views
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final bumps check-floorplan
 
 # Layout picture of a stage: $(call picture,ODB,PNG,LEFS)
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
@@ -47,17 +47,50 @@ tile-place: tile-floorplan
 tile-abstract: tile-place
 	$(ORFS) $(TILE_FLOW) ABSTRACT_SOURCE=3_place CORNERS= do-generate_abstract
 
+tile-cts: tile-place
+	$(ORFS) $(TILE_FLOW) cts
+
+tile-route: tile-cts
+	$(ORFS) $(TILE_FLOW) route
+
+tile-final: tile-route
+	$(ORFS) $(TILE_FLOW) finish
+	$(call picture,$(TILE_RESULTS)/6_final.odb,build/tok_tile/tok_tile_lanes$(LANES)_final.png)
+
+# Timing views for the top, one session a corner, then the abstract.
+tile-views: tile-final
+	for view in fast typical slow; do \
+		$(ORFS) $(TILE_FLOW) TOK_VIEW=$$view RUN_SCRIPT=$(CURDIR)/flow/tok_tile/views.tcl \
+			RUN_LOG_NAME_STEM=views_$$view run || exit 1; \
+	done
+
 # top
 top-synth:
 	$(ORFS) $(TOP_FLOW) $(TOP_RESULTS)/1_2_yosys.v
 
-top-floorplan: top-synth tile-abstract
+# The top starts from the routed tile's abstract and timing views.
+top-floorplan: top-synth tile-views
 	$(ORFS) $(TOP_FLOW) floorplan
 
 top-place: top-floorplan
 	$(ORFS) $(TOP_FLOW) place
 	$(ORFS) $(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=3_place_timing run
 	$(call picture,$(TOP_RESULTS)/3_place.odb,build/tok_top/tok_top_place.png,$(PLATFORM_LEF)/fakeregfile_64x64.lef $(TILE_RESULTS)/tok_tile.lef)
+
+top-cts: top-place
+	$(ORFS) $(TOP_FLOW) cts
+
+top-route: top-cts
+	$(ORFS) $(TOP_FLOW) route
+
+top-final: top-route
+	$(ORFS) $(TOP_FLOW) finish
+	$(call picture,$(TOP_RESULTS)/6_final.odb,build/tok_top/tok_top_final.png,$(PLATFORM_LEF)/fakeregfile_64x64.lef $(TILE_RESULTS)/tok_tile.lef)
+
+# Bump feed points for the drop analysis, from the top's grid.
+bumps:
+	BUMPS_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_TOML=signoff/tok_top.bumps.toml \
+		openroad -exit -no_splash -no_init flow/tok_top/bumps.tcl
 
 # floorplan and scan targets on the placed designs
 check-floorplan:

@@ -1,5 +1,5 @@
 # Sign-off of the hardened tile, tested where it stands in the top's testbench.
-include = "signoff/tok_tile.limits.toml"
+include = ["signoff/tok_tile.limits.toml", "signoff/tok_tile.coverage.toml"]
 design = "designs/tok_tile.json"
 
 [files]
@@ -14,6 +14,14 @@ sdc = ["constraints/tok_tile.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/tok_tile.shift.sdc"]
+
+# Scan chains are stitched on the placed database, so scan_in and scan_out join
+# the flops only there.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
 
 # The top's text SRAM, which the bench around the tile needs: own two-port model.
 [[macro]]

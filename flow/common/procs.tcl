@@ -146,3 +146,179 @@ proc master_size {name} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
+
+# Clock port that reaches a clock net through clock gates and buffers, or "".
+proc clock_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|CKINV|INV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Scan flops clocked from a port, in no particular order.
+proc scan_flops_of {clock_port} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[clock_source [[$inst findITerm CLK] getNet]] eq $clock_port} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# Flops in a snake through bands of the given height, west to east in even
+# bands and back in odd ones, starting at the south.
+proc snake_order {flops band} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set keyed {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set row [expr {int($y / ($band * $dbu))}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $flop]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# A list cut into count runs whose lengths differ by one at most.
+proc split_evenly {items count} {
+  set runs {}
+  set total [llength $items]
+  set start 0
+  for {set k 0} {$k < $count} {incr k} {
+    set end [expr {($k + 1) * $total / $count}]
+    lappend runs [lrange $items $start [expr {$end - 1}]]
+    set start $end
+  }
+  return $runs
+}
+
+# A buffer placed at a port's pin, between two nets.
+proc port_buffer {name port_name input_net output_net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  set box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Stitch flops into one chain from scan_in_port to scan_out_port. SDFH has QN
+# only, so every flop inverts the shifted bit. The tie cell that held the
+# output port low in the netlist goes, and each port gets a buffer.
+proc stitch_chain {scan_in_port scan_out_port flops} {
+  set block [ord::get_db_block]
+  set in_net [[$block findBTerm $scan_in_port] getNet]
+  set tag [string map {[ _ ] ""} $scan_in_port]
+  set previous [odb::dbNet_create $block "${tag}_chain"]
+  port_buffer "${tag}_buffer" $scan_in_port $in_net $previous
+
+  foreach flop $flops {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set qn [$flop findITerm QN]
+    set previous [$qn getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$flop getName]_scan_qn"]
+      $qn connect $previous
+    }
+  }
+
+  set out_net [[$block findBTerm $scan_out_port] getNet]
+  foreach iterm [$out_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match TIE* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  set tag [string map {[ _ ] ""} $scan_out_port]
+  port_buffer "${tag}_buffer" $scan_out_port $previous $out_net
+  puts "stitch_chain: $scan_in_port to $scan_out_port, [llength $flops] flops"
+}
+
+# Whether a clock net reaches its port through buffers alone.
+proc ungated_clock {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# The ungated clock leaf net whose buffer lies nearest a point, in dbu.
+proc nearest_clock_leaf {x y} {
+  set best ""
+  set best_distance inf
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set drives_flops 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        set drives_flops 1
+        break
+      }
+    }
+    if {!$drives_flops || ![ungated_clock $net]} {
+      continue
+    }
+    lassign [$inst getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}

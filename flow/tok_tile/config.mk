@@ -12,7 +12,8 @@ TILE_UNITS := $(call instantiated_by,rtl/tok_tile.v)
 export VERILOG_FILES = $(sort rtl/tok_tile.v $(TILE_UNITS) $(call instantiated_by,$(TILE_UNITS)))
 export VERILOG_INCLUDE_DIRS = rtl
 export VERILOG_DEFINES = -DTOK_LANES=$(LANES)
-export SDC_FILE = constraints/tok_tile.func.sdc
+# The flow times test_mode and scan_en as signals; sign-off reads the mode SDCs.
+export SDC_FILE = constraints/tok_tile.flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # synthesis
@@ -47,13 +48,17 @@ export PRE_IO_PLACEMENT_TCL = flow/tok_tile/pins.tcl
 export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/tok_tile/stitch.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/tok_tile/clock.tcl
-export TOK_SDC_FILE = constraints/tok_tile.func.sdc
+export TOK_SDC_FILE = constraints/tok_tile.flow.sdc
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+
+# reports
+export SKIP_REPORT_METRICS = 1
 
 # abstract for the top
 export ABSTRACT_SOURCE ?= 3_place

@@ -7,7 +7,8 @@ export DESIGN_NICKNAME = tok_top
 # sources
 export VERILOG_FILES = $(sort $(wildcard rtl/*.v))
 export VERILOG_INCLUDE_DIRS = rtl
-export SDC_FILE = constraints/tok_top.func.sdc
+# The flow times test_mode and scan_en as signals; sign-off reads the mode SDCs.
+export SDC_FILE = constraints/tok_top.flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # synthesis
@@ -19,15 +20,18 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ASAP7_USE_VT = LVT RVT SLVT
 
-# macros: the text SRAMs and the placed tile's abstract
+# macros: the text SRAMs and the tile's abstract with a timing view per corner
 TILE_RESULTS ?= build/tok_tile/results/asap7/tok_tile/lanes4
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 TILE_LEF = $(wildcard $(TILE_RESULTS)/tok_tile.lef)
-TILE_LIB = $(wildcard $(TILE_RESULTS)/tok_tile_typ.lib)
+TILE_LIB = $(wildcard $(TILE_RESULTS)/tok_tile_slow.lib)
+TILE_FAST_LIB = $(wildcard $(TILE_RESULTS)/tok_tile_fast.lib)
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(TILE_LIB)
 export GDS_ALLOW_EMPTY = fake.*
+# The tile's layout joins the top's GDS.
+export ADDITIONAL_GDS = $(wildcard $(TILE_RESULTS)/6_final.gds)
 
 # The tile is a black box: its abstract's cell once that exists, else its RTL
 # module emptied of logic and parameters.
@@ -40,8 +44,8 @@ endif
 
 # timing corners for repair
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_FAST_LIB)
 export LAYER_PARASITICS_FILE = flow/tok_top/setup.tcl
 
 # floorplan
@@ -67,10 +71,15 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/tok_top/stitch.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/tok_top/clock_pre.tcl
 export POST_CTS_TCL = flow/tok_top/clock.tcl
-export TOK_SDC_FILE = constraints/tok_top.func.sdc
+export TOK_SDC_FILE = constraints/tok_top.flow.sdc
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+
+# reports
+export SKIP_REPORT_METRICS = 1

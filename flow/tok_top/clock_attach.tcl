@@ -1,0 +1,65 @@
+# Held-back clock pins onto their trees
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# A placed buffer from a net, returning the net that it drives.
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# SRAMs
+foreach iterm $::sram_clock_pins {
+  set box [$iterm getBBox]
+  set leaf [nearest_clock_leaf [$box xMin] [$box yMin]]
+  if {$leaf eq ""} {
+    error "no ungated clock leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  $iterm connect $leaf
+  puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+}
+
+# tile gate trunk
+# A root buffer at the clk pin drives one repeater for the north half of the
+# column and one for the south half, each about a quarter of the column away,
+# which feed the gates directly. An ICGx1 is too weak for the tile's clock pin
+# and the wire to it, so a buffer beside the pin takes the gated clock.
+set clock_port [$block findBTerm clk]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set gates [lsort -integer -index 1 [lmap pin $::tile_gate_pins {list $pin [lindex [[$pin getInst] getLocation] 1]}]]
+set trunk_x [expr {[lindex [[[lindex $gates 0 0] getInst] getLocation] 0]}]
+set middle [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set south_y [lindex $gates 0 1]
+set north_y [lindex $gates end 1]
+set root [clock_buffer clk_trunk_root BUFx24_ASAP7_75t_L $trunk_x $middle [$clock_port getNet]]
+set branches [dict create \
+  north [clock_buffer clk_trunk_north BUFx16f_ASAP7_75t_L $trunk_x [expr {($middle + $north_y) / 2}] $root] \
+  south [clock_buffer clk_trunk_south BUFx16f_ASAP7_75t_L $trunk_x [expr {($middle + $south_y) / 2}] $root]]
+foreach item $gates {
+  lassign $item pin y
+  set gate [$pin getInst]
+  set branch [expr {$y > $middle ? "north" : "south"}]
+  $pin connect [dict get $branches $branch]
+
+  set gated [[$gate findITerm GCLK] getNet]
+  set tile_pin ""
+  foreach iterm [$gated getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "tok_tile"} {
+      set tile_pin $iterm
+    }
+  }
+  set box [$tile_pin getBBox]
+  set name "clk_tile_[string map {[ _ ] _ . _ / _} [$gate getName]]"
+  $tile_pin disconnect
+  set driver [clock_buffer $name BUFx16f_ASAP7_75t_L [expr {[$box xMin] - 3000}] [$box yMin] $gated]
+  $tile_pin connect $driver
+  puts "clock: [$gate getName] on the $branch trunk, [[$tile_pin getInst] getName] behind $name"
+}
