@@ -176,7 +176,7 @@ each output comes from one.
      - out
      - 61
      - clk, pclk
-     - Scan chain outputs, meaningful only in shift mode.
+     - Scan chain outputs, meaningful only in shift mode. The tiles' bits are 0 while test_mode is 0.
 
 In function mode test_mode and scan_en must be 0. The ports of stream, link and tile i are slices of the wide ports:
 
@@ -197,7 +197,7 @@ txt_raddr         [6i+5:6i]
 txt_rvalid        [i]
 txt_rdata         [64i+63:64i]            byte k in [64i+8k+7:64i+8k]
 scan_in           [6i+5:6i]               tile i, six chains on clk
-scan_out          [6i+5:6i]               tile i, through the clamps
+scan_out          [6i+5:6i]               tile i, through clamps on test_mode
 scan_in, out      [59:48]                 the top's twelve chains on clk
 scan_in, out      [60]                    the top's chain on pclk
 ================  ======================  ====================================================

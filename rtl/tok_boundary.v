@@ -9,7 +9,6 @@ module tok_boundary #(
 ) (
   input  wire        clk,
   input  wire        rst_n,
-  input  wire        advance,
   input  wire        cls_valid,
   input  wire        cls_last,
   input  wire        cls_forced,
@@ -103,7 +102,7 @@ module tok_boundary #(
       bnd_close_prev <= 1'b0;
       bnd_split <= 1'b0;
       bnd_data <= 64'h0;
-    end else if (advance) begin
+    end else begin
       bnd_valid <= cls_valid;
       bnd_last <= cls_last;
       bnd_forced <= cls_forced;
@@ -123,7 +122,7 @@ module tok_boundary #(
       state_quoted <= 1'b0;
       state_escape <= 1'b0;
       state_open <= 1'b0;
-    end else if (advance && cls_valid) begin
+    end else if (cls_valid) begin
       state_quoted <= quoted[8] & ~cls_last;
       state_escape <= escaped[8] & ~cls_last;
       state_open <= tok[7] & ~cls_last;

@@ -5,7 +5,6 @@
 module tok_classify (
   input  wire        clk,
   input  wire        rst_n,
-  input  wire        advance,
   input  wire        in_valid,
   input  wire [63:0] in_data,
   input  wire [7:0]  in_keep,
@@ -79,7 +78,7 @@ module tok_classify (
       cls_quote <= 8'h00;
       cls_escape <= 8'h00;
       cls_null <= 8'h00;
-    end else if (advance) begin
+    end else begin
       cls_valid <= in_valid;
       cls_last <= in_last;
       cls_forced <= in_forced;
@@ -94,7 +93,7 @@ module tok_classify (
   always @(posedge clk) begin
     if (!rst_n) begin
       cls_data <= 64'h0;
-    end else if (advance) begin
+    end else begin
       cls_data <= folded;
     end
   end

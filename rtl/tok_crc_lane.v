@@ -11,7 +11,6 @@ module tok_crc_lane #(
 ) (
   input  wire        clk,
   input  wire        rst_n,
-  input  wire        advance,
   input  wire        seg_valid,
   input  wire [63:0] seg_bytes,
   input  wire [3:0]  seg_len,
@@ -120,7 +119,7 @@ module tok_crc_lane #(
       term_first <= 1'b0;
       term_final <= 1'b0;
       term_len <= 4'd0;
-    end else if (advance) begin
+    end else begin
       term_valid <= seg_valid;
       term_first <= seg_first;
       term_final <= seg_final;
@@ -129,9 +128,7 @@ module tok_crc_lane #(
   end
 
   always @(posedge clk) begin
-    if (advance) begin
-      term_data <= data_term;
-    end
+    term_data <= data_term;
   end
 
   // stage 7: state term
@@ -177,7 +174,7 @@ module tok_crc_lane #(
       crc_valid <= 1'b0;
       crc_value <= 32'h0;
       crc_state <= 32'hffffffff;
-    end else if (advance) begin
+    end else begin
       crc_valid <= term_valid & term_final;
       if (term_valid) begin
         crc_value <= ~next_state;

@@ -10,7 +10,6 @@ module tok_desc #(
 ) (
   input  wire                 clk,
   input  wire                 rst_n,
-  input  wire                 advance,
   input  wire                 pass_valid,
   input  wire                 pass_last,
   input  wire                 pass_forced,
@@ -162,7 +161,7 @@ module tok_desc #(
       open_offset <= 11'd0;
       open_length <= 10'd0;
       open_long <= 1'b0;
-    end else if (advance && (|open_select)) begin
+    end else if (|open_select) begin
       if (open_fresh) begin
         open_entry <= pass_index[5:0];
         open_byte <= open_pos;
@@ -182,7 +181,7 @@ module tok_desc #(
     if (!rst_n) begin
       record_window <= 8'd0;
       record_full <= 1'b0;
-    end else if (advance && pass_valid && pass_window_end) begin
+    end else if (pass_valid && pass_window_end) begin
       if (pass_last) begin
         record_window <= 8'd0;
         record_full <= 1'b0;
@@ -198,16 +197,14 @@ module tok_desc #(
   always @(posedge clk) begin
     if (!rst_n) begin
       desc_count <= 3'd0;
-    end else if (advance) begin
+    end else begin
       desc_count <= slot_count;
     end
   end
 
   always @(posedge clk) begin
-    if (advance) begin
-      desc_word <= slot_word;
-      desc_tail <= slot_tail;
-    end
+    desc_word <= slot_word;
+    desc_tail <= slot_tail;
   end
 
 endmodule

@@ -11,7 +11,6 @@ module tok_segment #(
 ) (
   input  wire                 clk,
   input  wire                 rst_n,
-  input  wire                 advance,
   input  wire                 bnd_valid,
   input  wire                 bnd_last,
   input  wire                 bnd_forced,
@@ -120,7 +119,7 @@ module tok_segment #(
       seg_lane_valid <= {LANES{1'b0}};
       seg_lane_first <= {LANES{1'b0}};
       seg_lane_final <= {LANES{1'b0}};
-    end else if (advance) begin
+    end else begin
       second_pass <= hold;
       seg_valid <= bnd_valid;
       seg_last <= bnd_last && !hold;
@@ -135,12 +134,10 @@ module tok_segment #(
 
   // pass data
   always @(posedge clk) begin
-    if (advance) begin
-      seg_index <= bnd_index;
-      seg_data <= bnd_data;
-      seg_lane_head <= lane_head;
-      seg_lane_tail <= lane_tail;
-    end
+    seg_index <= bnd_index;
+    seg_data <= bnd_data;
+    seg_lane_head <= lane_head;
+    seg_lane_tail <= lane_tail;
   end
 
 endmodule

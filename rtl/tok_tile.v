@@ -60,8 +60,8 @@ module tok_tile #(
   assign in_fire = in_valid && in_ready;
   assign front_advance = back_en && !segment_hold;
 
-  // The gated clocks hold the stages, so the stage modules run with their
-  // advance inputs tied high. Both gates stay open during reset.
+  // The gated clocks hold the stages, so the stage modules have no enable of
+  // their own. Both gates stay open during reset.
   tok_clock_gate u_front_gate (
     .enable(front_advance || !rst_n),
     .test_enable(test_mode),
@@ -130,7 +130,6 @@ module tok_tile #(
   tok_classify u_classify (
     .clk(front_clk),
     .rst_n(rst_n),
-    .advance(1'b1),
     .in_valid(head_valid),
     .in_data(head_beat[63:0]),
     .in_keep(head_beat[71:64]),
@@ -177,7 +176,6 @@ module tok_tile #(
   ) u_boundary (
     .clk(front_clk),
     .rst_n(rst_n),
-    .advance(1'b1),
     .cls_valid(cls_valid),
     .cls_last(cls_last),
     .cls_forced(cls_forced),
@@ -247,7 +245,6 @@ module tok_tile #(
   ) u_segment (
     .clk(back_clk),
     .rst_n(rst_n),
-    .advance(1'b1),
     .bnd_valid(bnd_valid),
     .bnd_last(bnd_last),
     .bnd_forced(bnd_forced),
@@ -293,7 +290,6 @@ module tok_tile #(
   ) u_xbar (
     .clk(back_clk),
     .rst_n(rst_n),
-    .advance(1'b1),
     .seg_valid(seg_valid),
     .seg_last(seg_last),
     .seg_forced(seg_forced),
@@ -344,8 +340,7 @@ module tok_tile #(
       ) u_lane (
         .clk(back_clk),
         .rst_n(rst_n),
-        .advance(1'b1),
-        .seg_valid(xb_lane_valid[j]),
+            .seg_valid(xb_lane_valid[j]),
         .seg_bytes(xb_lane_bytes[64*j +: 64]),
         .seg_len(xb_lane_len[4*j +: 4]),
         .seg_first(xb_lane_first[j]),
@@ -471,7 +466,6 @@ module tok_tile #(
   ) u_desc (
     .clk(back_clk),
     .rst_n(rst_n),
-    .advance(1'b1),
     .pass_valid(hash_valid),
     .pass_last(hash_last),
     .pass_forced(hash_forced),

@@ -275,10 +275,18 @@ module tok_top (
       wire [63:0]  txt_w_data_clamped;
       wire         idle_clamped;
 
-      tok_clamp #(.WIDTH(340)) u_clamp (
+      tok_clamp #(.WIDTH(334)) u_clamp (
         .enable(tile_open[i]),
-        .data_in({tile_scan_out[6*i +: 6], tile_idle[i], tile_txt_w_data[64*i +: 64], tile_txt_w_entry[6*i +: 6], tile_txt_w_valid[i], tile_desc_keep[4*i +: 4], tile_desc_data[256*i +: 256], tile_desc_valid[i], tile_in_ready[i]}),
-        .data_out({scan_out[6*i +: 6], idle_clamped, txt_w_data_clamped, txt_w_entry_clamped, txt_w_valid_clamped, desc_keep_clamped, desc_data_clamped, desc_valid_clamped, in_ready_clamped})
+        .data_in({tile_idle[i], tile_txt_w_data[64*i +: 64], tile_txt_w_entry[6*i +: 6], tile_txt_w_valid[i], tile_desc_keep[4*i +: 4], tile_desc_data[256*i +: 256], tile_desc_valid[i], tile_in_ready[i]}),
+        .data_out({idle_clamped, txt_w_data_clamped, txt_w_entry_clamped, txt_w_valid_clamped, desc_keep_clamped, desc_data_clamped, desc_valid_clamped, in_ready_clamped})
+      );
+
+      // Scan outputs mean something in test mode only, and a chain may end on
+      // a flop without reset, so they stay clamped in functional mode.
+      tok_clamp #(.WIDTH(6)) u_scan_clamp (
+        .enable(test_mode),
+        .data_in(tile_scan_out[6*i +: 6]),
+        .data_out(scan_out[6*i +: 6])
       );
 
       // descriptor slice

@@ -7,7 +7,6 @@ module tok_xbar #(
 ) (
   input  wire                 clk,
   input  wire                 rst_n,
-  input  wire                 advance,
   input  wire                 seg_valid,
   input  wire                 seg_last,
   input  wire                 seg_forced,
@@ -99,7 +98,7 @@ module tok_xbar #(
       xb_lane_valid <= {LANES{1'b0}};
       xb_lane_first <= {LANES{1'b0}};
       xb_lane_final <= {LANES{1'b0}};
-    end else if (advance) begin
+    end else begin
       xb_valid <= seg_valid;
       xb_last <= seg_last;
       xb_forced <= seg_forced;
@@ -113,12 +112,10 @@ module tok_xbar #(
 
   // lane data
   always @(posedge clk) begin
-    if (advance) begin
-      xb_index <= seg_index;
-      xb_lane_bytes <= lane_bytes;
-      xb_lane_pos <= lane_pos;
-      xb_lane_len <= lane_len;
-    end
+    xb_index <= seg_index;
+    xb_lane_bytes <= lane_bytes;
+    xb_lane_pos <= lane_pos;
+    xb_lane_len <= lane_len;
   end
 
 endmodule

@@ -4,6 +4,16 @@ module tb_tok_boundary;
   reg         clk = 1'b0;
   reg         rst_n = 1'b0;
   reg         advance = 1'b1;
+
+  // stage clock, held while advance is low and open in reset, as the tile's
+  // clock gates do
+  reg advance_latched = 1'b1;
+  always @(clk or advance or rst_n) begin
+    if (!clk) begin
+      advance_latched = advance || !rst_n;
+    end
+  end
+  wire stage_clk = clk & advance_latched;
   reg         cls_valid = 1'b0;
   reg         cls_last = 1'b0;
   reg         cls_forced = 1'b0;
@@ -26,7 +36,7 @@ module tb_tok_boundary;
   wire        state_open;
 
   tok_boundary dut (
-    .clk(clk), .rst_n(rst_n), .advance(advance),
+    .clk(stage_clk), .rst_n(rst_n),
     .cls_valid(cls_valid), .cls_last(cls_last), .cls_forced(cls_forced), .cls_data(cls_data),
     .cls_sep(cls_sep), .cls_quote(cls_quote), .cls_escape(cls_escape), .cls_null(cls_null),
     .bnd_valid(bnd_valid), .bnd_last(bnd_last), .bnd_forced(bnd_forced), .bnd_data(bnd_data),

@@ -4,6 +4,16 @@ module tb_tok_classify;
   reg         clk = 1'b0;
   reg         rst_n = 1'b0;
   reg         advance = 1'b1;
+
+  // stage clock, held while advance is low and open in reset, as the tile's
+  // clock gates do
+  reg advance_latched = 1'b1;
+  always @(clk or advance or rst_n) begin
+    if (!clk) begin
+      advance_latched = advance || !rst_n;
+    end
+  end
+  wire stage_clk = clk & advance_latched;
   reg         in_valid = 1'b0;
   reg  [63:0] in_data = 64'h0;
   reg  [7:0]  in_keep = 8'h0;
@@ -26,7 +36,7 @@ module tb_tok_classify;
   wire [7:0]  cls_null;
 
   tok_classify dut (
-    .clk(clk), .rst_n(rst_n), .advance(advance),
+    .clk(stage_clk), .rst_n(rst_n),
     .in_valid(in_valid), .in_data(in_data), .in_keep(in_keep), .in_last(in_last), .in_forced(in_forced),
     .cfg_delim(cfg_delim), .cfg_delim_en(cfg_delim_en), .cfg_quote(cfg_quote), .cfg_quote_en(cfg_quote_en),
     .cfg_escape(cfg_escape), .cfg_escape_en(cfg_escape_en), .cfg_fold(cfg_fold),

@@ -4,6 +4,16 @@ module tb_tok_crc_lane;
   reg         clk = 1'b0;
   reg         rst_n = 1'b0;
   reg         advance = 1'b1;
+
+  // stage clock, held while advance is low and open in reset, as the tile's
+  // clock gates do
+  reg advance_latched = 1'b1;
+  always @(clk or advance or rst_n) begin
+    if (!clk) begin
+      advance_latched = advance || !rst_n;
+    end
+  end
+  wire stage_clk = clk & advance_latched;
   reg         seg_valid = 1'b0;
   reg  [63:0] seg_bytes = 64'h0;
   reg  [3:0]  seg_len = 4'd0;
@@ -15,7 +25,7 @@ module tb_tok_crc_lane;
 
   // the continuation register of a tile is modelled by the lane's own state
   tok_crc_lane dut (
-    .clk(clk), .rst_n(rst_n), .advance(advance),
+    .clk(stage_clk), .rst_n(rst_n),
     .seg_valid(seg_valid), .seg_bytes(seg_bytes), .seg_len(seg_len),
     .seg_first(seg_first), .seg_final(seg_final), .cont_state_in(crc_state),
     .crc_valid(crc_valid), .crc_value(crc_value), .crc_state(crc_state)
