@@ -1,6 +1,7 @@
-# Floorplan and scan targets, checked on a placed database and the flow's settings
+# Floorplan, scan, Vt and layer targets, checked on a placed or routed database and the flow's settings
 
 set failures 0
+set skipped 0
 
 proc verdict {ok what} {
   global failures
@@ -10,6 +11,12 @@ proc verdict {ok what} {
     puts "  FAIL  $what"
     incr failures
   }
+}
+
+proc not_run {what} {
+  global skipped
+  puts "  not run  $what"
+  incr skipped
 }
 
 # settings from the level's config.mk
@@ -31,6 +38,17 @@ proc setting {name} {
     return [dict get $settings $name]
   }
   return ""
+}
+
+# inputs
+foreach name {CHECK_ODB CHECK_CONFIG CHECK_TILE_ODB} {
+  if {$name eq "CHECK_TILE_ODB" && ![info exists ::env($name)]} {
+    continue
+  }
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    puts "check_floorplan: FAIL, $name names no readable file"
+    exit 1
+  }
 }
 
 set settings [read_settings $::env(CHECK_CONFIG)]
@@ -288,14 +306,174 @@ proc check_legal_and_supplies {} {
   }
 }
 
+# Standard cells by threshold flavour, with fill, decap and taps left out.
+proc flavours {block} {
+  set counts [dict create cells 0 SLVT 0 LVT 0 RVT 0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {^(DECAP|FILLER|TAPCELL)} $name]} {
+      continue
+    }
+    dict incr counts cells
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> tag]} {
+      dict incr counts [dict get {SL SLVT L LVT R RVT} $tag]
+    }
+  }
+  return $counts
+}
+
+proc check_slvt {label counts} {
+  set cells [dict get $counts cells]
+  set share [expr {100.0 * [dict get $counts SLVT] / max(1, $cells)}]
+  verdict [expr {$cells > 0 && $share <= 35.0}] [format "%s: SLVT %d of %d cells, %.1f%% (35%% at most; LVT %d, RVT %d)" \
+    $label [dict get $counts SLVT] $cells $share [dict get $counts LVT] [dict get $counts RVT]]
+}
+
+# The chip counts the tile's cells once for every tile instance of the top.
+proc check_flavours {} {
+  global block level
+  puts "threshold flavours"
+  set own [flavours $block]
+  check_slvt $level $own
+  if {$level eq "tok_tile"} {
+    return
+  }
+  if {![info exists ::env(CHECK_TILE_ODB)]} {
+    not_run "chip SLVT share, which needs the tile's database in CHECK_TILE_ODB"
+    return
+  }
+  set tile_db [odb::dbDatabase_create]
+  odb::read_db $tile_db $::env(CHECK_TILE_ODB)
+  set tile_block [[$tile_db getChip] getBlock]
+  set tile_name [$tile_block getName]
+  set copies 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tile_name} {
+      incr copies
+    }
+  }
+  set tile [flavours $tile_block]
+  check_slvt "$tile_name from $::env(CHECK_TILE_ODB)" $tile
+  set chip $own
+  dict for {key count} $tile {
+    dict incr chip $key [expr {$copies * $count}]
+  }
+  check_slvt "chip, $copies tiles and the top" $chip
+}
+
+# Layers that each signal net's wires and vias touch, as {layer nets}.
+proc signal_wire_layers {} {
+  global block
+  set layers {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+      continue
+    }
+    set seen {}
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL"} {
+        dict set seen [$layer getName] 1
+      }
+      if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+        dict set seen [[[$decoder getTechVia] getTopLayer] getName] 1
+      }
+    }
+    foreach layer [dict keys $seen] {
+      dict incr layers $layer
+    }
+  }
+  return $layers
+}
+
+# Special wires of one supply net, as {layer straps}; vias count for both their layers.
+proc supply_wire_layers {net} {
+  set layers {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        dict incr layers [[$sbox getTechLayer] getName]
+        continue
+      }
+      set via [$sbox getTechVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getBlockVia]
+      }
+      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+        dict incr layers [$layer getName] 0
+      }
+    }
+  }
+  return $layers
+}
+
+proc highest {layers} {
+  set top 0
+  foreach layer $layers {
+    set top [expr {max($top, [layer_index $layer])}]
+  }
+  return $top
+}
+
+proc sorted_layers {layers} {
+  return [lsort -command {apply {{a b} {expr {[layer_index $a] - [layer_index $b]}}}} $layers]
+}
+
+# Wires as routed: signal nets within the level's layers, supplies on theirs.
+proc check_wires {} {
+  global block level
+  puts "wire layers"
+  if {$level eq "tok_tile"} {
+    set signal_limit M6
+  } else {
+    set signal_limit M7
+  }
+  set layers [signal_wire_layers]
+  if {[dict size $layers] == 0} {
+    if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) eq "1"} {
+      verdict 0 "no routed wires on any signal net (CHECK_ROUTED=1)"
+    } else {
+      not_run "signal wire layers, since the database has no routed wires"
+    }
+  } else {
+    set text [lmap layer [sorted_layers [dict keys $layers]] {format "%s %d" $layer [dict get $layers $layer]}]
+    verdict [expr {[highest [dict keys $layers]] <= [layer_index $signal_limit]}] \
+      "signal nets by layer: [join $text {, }] (M1 to $signal_limit)"
+  }
+
+  foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set supply [supply_wire_layers $net]
+    set used [sorted_layers [dict keys $supply]]
+    if {$level eq "tok_tile"} {
+      verdict [expr {[llength $used] > 0 && [highest $used] <= [layer_index M6]}] \
+        "[$net getName] special wires on $used (M1 to M6)"
+    } else {
+      set straps [lmap layer {M8 M9} {expr {[dict exists $supply $layer] ? [dict get $supply $layer] : 0}}]
+      verdict [expr {[lindex $straps 0] > 0 && [lindex $straps 1] > 0 && [highest $used] <= [layer_index M9]}] \
+        "[$net getName] special wires on $used, [lindex $straps 0] M8 and [lindex $straps 1] M9 straps (straps on M8 and M9, none above)"
+    }
+  }
+}
+
 if {$level eq "tok_tile"} {
   check_tile
 } else {
   check_top
 }
 check_legal_and_supplies
+check_flavours
+check_wires
 
-if {$failures == 0} {
+if {$failures == 0 && $skipped > 0} {
+  puts "check_floorplan $level: PASS, [expr {$skipped == 1 ? "1 item" : "$skipped items"}] not run"
+} elseif {$failures == 0} {
   puts "check_floorplan $level: PASS"
 } else {
   puts "check_floorplan $level: FAIL ($failures)"
