@@ -19,8 +19,8 @@ TOP_FLOW = DESIGN_CONFIG=flow/tok_top/config.mk WORK_HOME=build/tok_top FLOW_VAR
 	TILE_RESULTS=$(TILE_RESULTS) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 TOP_RESULTS = build/tok_top/results/asap7/tok_top/base
 
-.PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-cts tile-route tile-final tile-views
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final bumps check-floorplan
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final bumps bumps-check check-floorplan
 
 # Layout picture of a stage: $(call picture,ODB,PNG,LEFS)
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
@@ -42,10 +42,6 @@ tile-place: tile-floorplan
 	$(ORFS) $(TILE_FLOW) place
 	$(ORFS) $(TILE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=3_place_timing run
 	$(call picture,$(TILE_RESULTS)/3_place.odb,build/tok_tile/tok_tile_lanes$(LANES)_place.png)
-
-# The abstract comes from the placed tile, so the top can start before the tile is routed.
-tile-abstract: tile-place
-	$(ORFS) $(TILE_FLOW) ABSTRACT_SOURCE=3_place CORNERS= do-generate_abstract
 
 tile-cts: tile-place
 	$(ORFS) $(TILE_FLOW) cts
@@ -92,9 +88,15 @@ bumps:
 	BUMPS_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_TOML=signoff/tok_top.bumps.toml \
 		openroad -exit -no_splash -no_init flow/tok_top/bumps.tcl
 
+# The committed bump sources must be those of the grid just built.
+bumps-check:
+	BUMPS_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_TOML=build/tok_top/bumps.toml \
+		openroad -exit -no_splash -no_init flow/tok_top/bumps.tcl
+	diff signoff/tok_top.bumps.toml build/tok_top/bumps.toml
+
 # floorplan and scan targets on the placed designs
 check-floorplan:
 	CHECK_ODB=$(TILE_RESULTS)/3_place.odb CHECK_CONFIG=flow/tok_tile/config.mk \
 		openroad -exit -no_splash -no_init flow/check_floorplan.tcl
-	CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_CONFIG=flow/tok_top/config.mk \
+	CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_TILE_ODB=$(TILE_RESULTS)/3_place.odb CHECK_CONFIG=flow/tok_top/config.mk \
 		openroad -exit -no_splash -no_init flow/check_floorplan.tcl

@@ -27,6 +27,12 @@ INFO_REGION = 13
 INFO_PHASE_DESCRIPTORS = 14
 INFO_ROLE = 15
 INFO_SWITCH = 16
+INFO_PAUSE2 = 17
+INFO_CLOSE2 = 18
+INFO_ROLE2 = 19
+INFO_PHASE2_DESCRIPTORS = 20
+INFO_PAUSE3 = 21
+INFO_PHASE3_DESCRIPTORS = 22
 
 
 class TracedTile(Tile):
@@ -79,6 +85,7 @@ class Stream:
         self.beats = []
         self.descriptors = []
         self.info = [0] * INFO_WORDS
+        self.marked = set()
 
     def add(self, data, keep=0xFF, last=False, gap=0):
         assert len(data) == 8
@@ -278,7 +285,21 @@ def carry_record(cfg):
     return text
 
 
-def run_mixed(rng, records=36, weights=MIXED_WEIGHTS, gap_chance=0.1):
+def fourth_in_beat(stream, rng, cfg, length):
+    """Two lone tokens, then three short ones and a long one, marked so that the bench sends it fourth in a beat."""
+    blank = b" " * 8
+    for _ in range(30):
+        stream.add(blank)
+    for _ in range(2):
+        stream.add(bytes([ordinary(rng, cfg)]) + b" " * 7)
+        for _ in range(3):
+            stream.add(blank)
+    text = bytes(value for pair in ((ordinary(rng, cfg), 0x20) for _ in range(3)) for value in pair)
+    stream.add_bytes(text + long_token(rng, cfg, length) + b" ", True, 0.0, 0.0, rng)
+    stream.marked.add(len(stream.beats) - 1)
+
+
+def run_mixed(rng, records=36, weights=MIXED_WEIGHTS, gap_chance=0.1, marked=False):
     streams = []
     for tile in range(STREAMS):
         cfg = MIXED_CONFIGS[tile]
@@ -291,6 +312,10 @@ def run_mixed(rng, records=36, weights=MIXED_WEIGHTS, gap_chance=0.1):
                 stream.add(bytes(rng.randrange(256) for _ in range(8)), 0x00, rng.random() < 0.5)
         if cfg.quote_enable:
             stream.add_bytes(carry_record(cfg), True)
+        if marked:
+            own = random.Random(100 + tile)
+            for length in (160, 200):
+                fourth_in_beat(stream, own, cfg, length)
         stream.run_model([(0, len(stream.beats), cfg, False, True)])
         streams.append(stream)
     return streams
@@ -417,15 +442,32 @@ ROLE_UNTIMELY = 1
 ROLE_BOUNDARY = 2
 
 
+def interrupted_record(stream, rng, cfg, quote_at=None):
+    """A record whose fifth beat ends inside a token. Returns the index of its sixth beat."""
+    head = bytearray(soup(rng, cfg, 37, MIXED_WEIGHTS))
+    if quote_at is not None and cfg.quote_enable:
+        head[quote_at] = cfg.quote
+    for index in range(34, 40):
+        head.append(ordinary(rng, cfg))
+    tail = soup(rng, cfg, 21, MIXED_WEIGHTS) + b"xy"
+    start = len(stream.beats)
+    stream.add_bytes(bytes(head) + tail, True, 0.0, 0.0, rng)
+    return start + 5
+
+
 def run_power(rng):
+    """Three power-downs: by role with a timeout, by the other roles, and with CLOSE_TIMEOUT 0 in mid-record."""
     roles = [ROLE_TIMELY, ROLE_TIMELY, ROLE_UNTIMELY, ROLE_UNTIMELY, ROLE_BOUNDARY, ROLE_BOUNDARY, ROLE_BOUNDARY,
              ROLE_TIMELY]
+    second_roles = [ROLE_UNTIMELY, ROLE_UNTIMELY, ROLE_TIMELY, ROLE_TIMELY, ROLE_TIMELY, ROLE_TIMELY, ROLE_TIMELY,
+                    ROLE_UNTIMELY]
     streams = []
     for tile in range(STREAMS):
         cfg = MIXED_CONFIGS[tile]
         stream = Stream()
         set_config(stream, INFO_CONFIG_A, cfg)
         stream.info[INFO_ROLE] = roles[tile]
+        stream.info[INFO_ROLE2] = second_roles[tile]
         for record in range(4):
             mixed_record(stream, rng, cfg, rng.choice((16, 40, 77)), 0.05)
         role = roles[tile]
@@ -434,19 +476,10 @@ def run_power(rng):
             close = pause
             forced = False
         else:
-            head = bytearray(soup(rng, cfg, 37, MIXED_WEIGHTS))
-            if tile == 3 and cfg.quote_enable:
-                head[20] = cfg.quote
-            for index in range(34, 40):
-                head.append(ordinary(rng, cfg))
-            tail = soup(rng, cfg, 21, MIXED_WEIGHTS) + b"xy"
-            record = bytes(head) + tail
-            start = len(stream.beats)
-            stream.add_bytes(record, True, 0.0, 0.0, rng)
+            pause = interrupted_record(stream, rng, cfg, 20 if tile == 3 else None)
             if tile == 7:
                 data, keep, last, gap = stream.beats[-1]
                 stream.beats[-1] = (data, keep & 0x3F, last, gap)
-            pause = start + 5
             if role == ROLE_TIMELY:
                 close = len(stream.beats)
                 forced = False
@@ -458,9 +491,28 @@ def run_power(rng):
         stream.info[INFO_FORCED] = int(forced)
         for record in range(4):
             mixed_record(stream, rng, cfg, rng.choice((16, 40, 77)), 0.05)
+
+        # second power-down, every stream in mid-record
+        pause2 = interrupted_record(stream, rng, cfg, 12 if tile % 3 == 0 else None)
+        close2 = len(stream.beats) if second_roles[tile] == ROLE_TIMELY else pause2
+        stream.info[INFO_PAUSE2] = pause2
+        stream.info[INFO_CLOSE2] = close2
+        for record in range(2):
+            mixed_record(stream, rng, cfg, rng.choice((16, 40)), 0.05)
+
+        # third power-down with no close time
+        pause3 = interrupted_record(stream, rng, cfg)
+        stream.info[INFO_PAUSE3] = pause3
+        for record in range(2):
+            mixed_record(stream, rng, cfg, rng.choice((16, 40)), 0.05)
+
         stream.run_model([(0, close, cfg, forced, True)])
         stream.info[INFO_PHASE_DESCRIPTORS] = len(stream.descriptors)
-        stream.run_model([(close, len(stream.beats), cfg, False, True)])
+        stream.run_model([(close, close2, cfg, second_roles[tile] == ROLE_UNTIMELY, True)])
+        stream.info[INFO_PHASE2_DESCRIPTORS] = len(stream.descriptors)
+        stream.run_model([(close2, pause3, cfg, True, True)])
+        stream.info[INFO_PHASE3_DESCRIPTORS] = len(stream.descriptors)
+        stream.run_model([(pause3, len(stream.beats), cfg, False, True)])
         streams.append(stream)
     return streams
 
@@ -524,7 +576,7 @@ def run_latency(rng):
 
 RUNS = {
     "workload": (run_workload, 11),
-    "mixed": (run_mixed, 12),
+    "mixed": (lambda rng: run_mixed(rng, marked=True), 12),
     "mixed2": (run_mixed_rotated, 31),
     "backpressure": (run_backpressure, 13),
     "text": (run_text, 14),
@@ -545,6 +597,7 @@ def descriptor_word(entry, stream):
     word |= entries << 96
     region = stream.info[INFO_REGION]
     word |= int(region > 0 and first < region) << 104
+    word |= int(last in stream.marked) << 105
     word |= report << 112
     return word
 
@@ -575,8 +628,8 @@ def write_run(folder, name, streams):
                 out.write("%016x\n" % word)
 
     with open(os.path.join(folder, name + "_desc.mem"), "w") as out:
-        out.write(HEADER.format(name, "descriptors {report beat, region, entries, last beat, first beat, descriptor}")
-                  + "\n")
+        fields = "report beat, fourth, region, entries, last beat, first beat, descriptor"
+        out.write(HEADER.format(name, "descriptors {" + fields + "}") + "\n")
         for index, stream in enumerate(streams):
             out.write("@%x\n" % (index * DESC_MAX))
             for entry in stream.descriptors:

@@ -19,6 +19,12 @@ module tok_top_tb;
   localparam int INFO_REGION = 13;
   localparam int INFO_PHASE_DESCRIPTORS = 14;
   localparam int INFO_ROLE = 15;
+  localparam int INFO_PAUSE2 = 17;
+  localparam int INFO_CLOSE2 = 18;
+  localparam int INFO_ROLE2 = 19;
+  localparam int INFO_PHASE2_DESCRIPTORS = 20;
+  localparam int INFO_PAUSE3 = 21;
+  localparam int INFO_PHASE3_DESCRIPTORS = 22;
 
   localparam int ROLE_TIMELY = 0;
   localparam int ROLE_UNTIMELY = 1;
@@ -54,7 +60,7 @@ module tok_top_tb;
 
   // Ports
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic [511:0] s_axis_tdata = '0;
   logic [63:0] s_axis_tkeep = '0;
   logic [7:0] s_axis_tlast = '0;
@@ -69,7 +75,7 @@ module tok_top_tb;
   wire [7:0] txt_rvalid;
   wire [511:0] txt_rdata;
   logic pclk = 1'b0;
-  logic presetn = 1'b0;
+  logic presetn = 1'b1;
   logic apb_psel = 1'b0;
   logic apb_penable = 1'b0;
   logic apb_pwrite = 1'b0;
@@ -196,6 +202,9 @@ module tok_top_tb;
   int pending_index [STREAMS];
   int pending_shift [STREAMS];
   int req_expect = 0;
+
+  int marked_seen = 0;
+  int marked_fourth = 0;
 
   bit measure_latency = 1'b0;
   int latency_max = 0;
@@ -462,6 +471,10 @@ module tok_top_tb;
                 latency_max = latency;
               end
             end
+            if (word[105]) begin
+              marked_seen++;
+              marked_fourth += lane == 3;
+            end
             if (got[63]) begin
               forced_accept[stream] = cycle;
             end
@@ -596,8 +609,20 @@ module tok_top_tb;
       end
       gate = gate && cycle + 1 >= late_until[stream];
     end
-    m_desc_ready[stream] <= pattern && gate && !hold[stream];
+    m_desc_ready[stream] <= pattern && gate && !hold[stream] && !fourth_hold(stream);
   endtask
+
+  // A descriptor marked fourth waits with the five ahead of it until the tile has built it
+  function automatic bit fourth_hold(int stream);
+    int target;
+    int report;
+    target = exp_index[stream] + 5;
+    if (target >= exp_limit[stream] || !expected(stream, target)[105]) begin
+      return 1'b0;
+    end
+    report = int'(expected(stream, target)[127:112]);
+    return next_beat[stream] <= report || cycle < accept_cycle[stream * BEAT_MAX + report] + 16;
+  endfunction
 
   task automatic check_power();
     if (checks_on && req_expect != 2 && tok_pwr_req !== 1'(req_expect)) begin
@@ -750,7 +775,7 @@ module tok_top_tb;
     int waited = 0;
     while (tok_pwr_req !== 1'b0) begin
       if (waited == limit) begin
-        fail($sformatf("tok_pwr_req still high %0d cycles after the loss", limit));
+        fail($sformatf("tok_pwr_req still high after %0d cycles", limit));
         break;
       end
       @(posedge clk);
@@ -890,8 +915,11 @@ module tok_top_tb;
     end
   endtask
 
-  // Both resets from power-on, with checks from the point where reset has acted
+  // Both resets from power-on, with checks from the point where reset has acted.
+  // The resets start high and fall before the first clock edge, so the reset
+  // synchronizers clear at once even from a random start.
   task automatic reset_all();
+    #(0.1 * period_ns);
     rst_n = 1'b0;
     presetn = 1'b0;
     req_expect = 2;
@@ -982,6 +1010,9 @@ module tok_top_tb;
              reads_missed, reads_maybe_served,
              exp_index[0] + exp_index[1] + exp_index[2] + exp_index[3] + exp_index[4] + exp_index[5] +
              exp_index[6] + exp_index[7]);
+    if (marked_seen > 0) begin
+      $display("descriptors marked fourth %0d, sent fourth in a beat %0d", marked_seen, marked_fourth);
+    end
   endtask
 
   // Bring-up used by most runs
@@ -1159,8 +1190,14 @@ module tok_top_tb;
     reg_check(REG_PWR_SETTLE, 32'h0000_AB23);
     reg_write(REG_CTRL, 32'h0000_00FF, 4'b0000);
     reg_check(REG_CTRL, 32'h0);
+    reg_write(REG_PWR_SETTLE, 32'h0000_5A66, 4'b0001);
+    reg_check(REG_PWR_SETTLE, 32'h0000_AB66);
     reg_write(REG_CLOSE_TIMEOUT, 32'hABCD_0456);
     reg_check(REG_CLOSE_TIMEOUT, 32'h0000_0456);
+    reg_write(REG_CLOSE_TIMEOUT, 32'h0000_7788, 4'b0010);
+    reg_check(REG_CLOSE_TIMEOUT, 32'h0000_7756);
+    reg_write(REG_CLOSE_TIMEOUT, 32'h1111_2299, 4'b1101);
+    reg_check(REG_CLOSE_TIMEOUT, 32'h0000_7799);
     reg_write(REG_PWR_CTRL, 32'hFFFF_FFFE);
     reg_check(REG_PWR_CTRL, 32'h0);
     reg_write(REG_PWR_STATUS, 32'hFFFF_FEFF);
@@ -1335,6 +1372,39 @@ module tok_top_tb;
     req_expect = 0;
     reg_check(REG_PWR_STATUS, power_status(STATE_OFF, 1'b0, 1'b0));
 
+    // ON cleared in SETTLE goes back to OFF, and no loss is seen when tok_pwr_good then falls
+    req_expect = 2;
+    reg_write(REG_PWR_CTRL, 32'h1);
+    wait_for_good(1'b1, 2000);
+    wait_cycles(30);
+    reg_check(REG_PWR_STATUS, power_status(STATE_SETTLE, 1'b1, 1'b1));
+    reg_write(REG_PWR_CTRL, 32'h0);
+    wait_for_request_low(20);
+    req_expect = 0;
+    wait_for_good(1'b0, 200);
+    wait_cycles(10);
+    reg_check(REG_PWR_STATUS, power_status(STATE_OFF, 1'b0, 1'b0));
+
+    // ON cleared around START, with tok_pwr_good rising a little later on each try. The streams are disabled,
+    // so that a try whose clear lands in ON finds nothing to close.
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_PWR_SETTLE, 32'h1);
+    for (int rise = 44; rise < 82; rise += 3) begin
+      good_rise_cycles = rise;
+      req_expect = 2;
+      reg_write(REG_PWR_CTRL, 32'h1);
+      reg_write(REG_PWR_CTRL, 32'h0);
+      wait_for_request_low(200);
+      wait_for_good(1'b0, 200);
+      req_expect = 0;
+      wait_cycles(10);
+      reg_check(REG_PWR_CTRL, 32'h0);
+      reg_check(REG_PWR_STATUS, power_status(STATE_OFF, 1'b0, 1'b0));
+    end
+    good_rise_cycles = 300;
+    reg_write(REG_PWR_SETTLE, settle);
+    reg_write(REG_CTRL, 32'hFF);
+
     // Power-up
     for (int stream = 0; stream < STREAMS; stream++) begin
       tready_low[stream] = 1'b0;
@@ -1441,7 +1511,7 @@ module tok_top_tb;
     for (int stream = 0; stream < STREAMS; stream++) begin
       tready_low[stream] = 1'b1;
       mvalid_low[stream] = 1'b1;
-      if (exp_index[stream] != exp_limit[stream] || queue_length(stream) != 0) begin
+      if (exp_index[stream] != exp_limit[stream]) begin
         fail($sformatf("link %0d: %0d of %0d descriptors before tok_pwr_req fell", stream, exp_index[stream],
                        exp_limit[stream]));
       end
@@ -1451,11 +1521,12 @@ module tok_top_tb;
     reg_check(REG_PWR_STATUS, power_status(STATE_OFF, 1'b0, 1'b0));
     reg_check(REG_STATUS, 32'h0000_00FF);
 
-    // Power-up again, with every stream going on at a new record
+    // Power-up again, with every stream going on at a new record up to its second mark
     for (int stream = 0; stream < STREAMS; stream++) begin
       close_on_tlast[stream] = 1'b0;
-      limit[stream] = int'(info(stream, INFO_BEATS));
-      exp_limit[stream] = int'(info(stream, INFO_DESCRIPTORS));
+      forced_accept[stream] = -1;
+      limit[stream] = int'(info(stream, INFO_PAUSE2));
+      exp_limit[stream] = int'(info(stream, INFO_PHASE2_DESCRIPTORS));
     end
     hold_at_beat[0] = limit[0] - 1;
     wait_cycles(30);
@@ -1463,20 +1534,44 @@ module tok_top_tb;
     good_rise_cycles = 40;
     power_up();
     reg_check(REG_PWR_STATUS, power_status(STATE_ON, 1'b1, 1'b1));
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      wait_until_beats(stream, limit[stream], 4000);
+    end
+    wait_cycles(20);
 
-    // ON set again during DRAIN lets the power-down finish before a power-up
-    for (int stream = 1; stream < STREAMS; stream++) begin
-      for (int waited = 0; waited < 8000 && !link_done(stream); waited++) begin
-        @(posedge clk);
+    // Second power-down with the roles swapped, and link 0 held so that DRAIN waits
+    request_cycle = cycle;
+    reg_write(REG_PWR_CTRL, 32'h0);
+    request_done = cycle;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (int'(info(stream, INFO_ROLE2)) == ROLE_TIMELY) begin
+        close_on_tlast[stream] = 1'b1;
+        limit[stream] = int'(info(stream, INFO_BEATS));
       end
     end
-    wait_until_beats(0, limit[0], 4000);
-    wait_cycles(20);
+    while (cycle < request_done + timeout + 80) begin
+      @(posedge clk);
+    end
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      tready_low[stream] = 1'b1;
+      if (int'(info(stream, INFO_ROLE2)) == ROLE_TIMELY) begin
+        if (next_beat[stream] != int'(info(stream, INFO_CLOSE2))) begin
+          fail($sformatf("stream %0d: %0d beats taken before the second close, expected %0d", stream,
+                         next_beat[stream], info(stream, INFO_CLOSE2)));
+        end
+        if (forced_accept[stream] >= 0) begin
+          fail($sformatf("link %0d: forced descriptor on a stream that closed with TLAST", stream));
+        end
+      end else if (stream != 0) begin
+        check_forced(stream, request_cycle + timeout, request_done + timeout + 40);
+      end
+    end
+    reg_check(REG_PWR_STATUS, power_status(STATE_DRAIN, 1'b1, 1'b1));
+
+    // ON set again during DRAIN lets the power-down finish before a power-up
     if (!m_desc_valid[0]) begin
       fail("bench: link 0 holds no descriptor while its ready is low");
     end
-    reg_write(REG_PWR_CTRL, 32'h0);
-    reg_check(REG_PWR_STATUS, power_status(STATE_DRAIN, 1'b1, 1'b1));
     reg_write(REG_PWR_CTRL, 32'h1);
     reg_check(REG_PWR_CTRL, 32'h1);
     reg_check(REG_PWR_STATUS, power_status(STATE_DRAIN, 1'b1, 1'b1));
@@ -1489,8 +1584,20 @@ module tok_top_tb;
     request_done = cycle;
     while (!(request_fell && tok_pwr_req) && cycle < request_done + 3000) begin
       @(posedge clk);
-      if (!tok_pwr_req) begin
+      if (!tok_pwr_req && !request_fell) begin
         request_fell = 1'b1;
+        check_forced(0, request_cycle + timeout, cycle);
+        for (int stream = 0; stream < STREAMS; stream++) begin
+          if (exp_index[stream] != exp_limit[stream]) begin
+            fail($sformatf("link %0d: %0d of %0d descriptors before tok_pwr_req fell", stream, exp_index[stream],
+                           exp_limit[stream]));
+          end
+          tready_low[stream] = 1'b0;
+          close_on_tlast[stream] = 1'b0;
+          forced_accept[stream] = -1;
+          limit[stream] = int'(info(stream, INFO_PAUSE3));
+          exp_limit[stream] = int'(info(stream, INFO_PHASE3_DESCRIPTORS));
+        end
       end
     end
     if (!request_fell) begin
@@ -1501,7 +1608,53 @@ module tok_top_tb;
       wait_for_tready(stream, 3000);
     end
     reg_check(REG_PWR_STATUS, power_status(STATE_ON, 1'b1, 1'b1));
+
+    // Third power-down in mid-record with CLOSE_TIMEOUT 0, which closes every stream at once
+    reg_write(REG_CLOSE_TIMEOUT, 32'h0);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      wait_until_beats(stream, limit[stream], 4000);
+    end
+    wait_cycles(20);
+    request_cycle = cycle;
+    req_expect = 2;
+    reg_write(REG_PWR_CTRL, 32'h0);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      tready_low[stream] = 1'b1;
+    end
+    request_done = cycle;
+    while (tok_pwr_req && cycle < request_done + 2000) begin
+      @(posedge clk);
+    end
+    req_expect = 0;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      check_forced(stream, request_cycle, request_done + 40);
+      if (exp_index[stream] != exp_limit[stream]) begin
+        fail($sformatf("link %0d: %0d of %0d descriptors before tok_pwr_req fell", stream, exp_index[stream],
+                       exp_limit[stream]));
+      end
+    end
+    wait_for_good(1'b0, 2000);
+    wait_cycles(10);
+    reg_check(REG_PWR_STATUS, power_status(STATE_OFF, 1'b0, 1'b0));
+
+    // The rest of each interrupted record comes back as a new record
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      limit[stream] = int'(info(stream, INFO_BEATS));
+      exp_limit[stream] = int'(info(stream, INFO_DESCRIPTORS));
+    end
+    power_up();
+    wait_done("power", 20000);
     end_checks();
+  endtask
+
+  // The forced descriptor of a closed record was accepted between the two cycles
+  task automatic check_forced(int stream, longint earliest, longint latest);
+    if (forced_accept[stream] < 0) begin
+      fail($sformatf("link %0d: no forced descriptor after the close timeout", stream));
+    end else if (forced_accept[stream] < earliest || forced_accept[stream] > latest) begin
+      fail($sformatf("link %0d: forced descriptor at cycle %0d, expected %0d to %0d", stream, forced_accept[stream],
+                     earliest, latest));
+    end
   endtask
 
   function automatic int restart_index(int stream, int beat);

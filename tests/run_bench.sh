@@ -14,7 +14,7 @@ fi
 mkdir -p "$work/logs"
 
 if ! verilator --binary --timing ${lanes:+-DTOK_LANES=$lanes} -Wno-fatal -Wno-lint -Wno-style -Irtl rtl/*.v tb/cells/*.v tb/models/*.v \
-    tb/tok_top_tb.sv --top-module tok_top_tb -Mdir "$work/obj" -o tok_top_tb -j 8 > "$work/build.log" 2>&1; then
+    tb/tok_top_tb.sv --top-module tok_top_tb -Mdir "$work/obj" -o tok_top_tb -j 4 > "$work/build.log" 2>&1; then
   grep -m 5 "%Error" "$work/build.log"
   echo "FAIL the bench does not build, see $work/build.log"
   exit 1

@@ -59,6 +59,3 @@ export SETUP_SLACK_MARGIN = 0
 
 # reports
 export SKIP_REPORT_METRICS = 1
-
-# abstract for the top
-export ABSTRACT_SOURCE ?= 3_place
