@@ -165,14 +165,23 @@ Uncertainty is 30 ps for setup and 8 ps for hold, with 5% OCV, at SS (0.63 V, 10
 and scan_en at 0, and mode shift holds both at 1. The clocks are asynchronous in both modes.
 
 The clk pin sits on the west edge at mid-height, in the channel between tiles 3 and 4, so that no tile row is more than
-about 250 um from the root. The tree runs a trunk north and south along the west strip. At each tile row it feeds the
-row's ingest slice and clock gate, and a branch runs east along the channel to the east strip registers and the SRAM. A
-third branch runs south to the south strip. The SRAM clock pins join the register tree after the macro tree is built.
+about 250 um from the root. Two trees hang from it.
 
-Each tile has its own tree behind its clock pin on the west edge. The top's tree takes the tile's insertion delay from
-the tile's timing view and balances every register that faces the tile (ingest slice, clamp-side registers, descriptor
-slice, text write register) to the tile's flops. Registers on port paths stay within 5% of the period (50 ps) of the mean
-arrival. The flops and clock buffers use one threshold flavor, and SLVT is kept to at most 35% of the cells.
+The register tree is built by the tree builder over every top register, with the text SRAMs' clock pins held off the
+clock net while it is built. Each SRAM pin then joins the ungated leaf whose buffer lies nearest to it, so the SRAMs are
+clocked with the registers that they exchange data with rather than on a macro tree of their own.
+
+The tile clock gates hang on a trunk of their own in the west strip: a BUFx24 at the clk pin drives one BUFx16f a quarter
+of the column north and one a quarter south, and each of those feeds the four gates of its half directly. A BUFx16f
+beside each tile's clock pin takes the gated clock, because the gate's ICGx1 is too weak for the pin and its wire. The
+trunk is deliberately short: a tile's flops see the tile's own insertion delay (180 to 230 ps at SS in its timing view)
+after the pin, so the pin must be reached early for the tile's flops to line up with the top's registers. In the placed
+top the trunk reaches the tile pins at 210 to 260 ps at SS, which puts the tiles' flops at about 420 to 490 ps against a
+mean of about 450 ps for the top's clk registers (placement estimate, before routing).
+
+Each tile has its own tree behind its clock pin on the west edge, with its two stage gates balanced by the tree builder.
+Registers on port paths stay within 5% of the period (50 ps) of the mean arrival. The flops and clock buffers are LVT,
+and SLVT is kept to at most 35% of the cells.
 
 Clock gates are the tile gate in the west strip (off while the tile is off) and the two stage gates inside each tile.
 Every gate passes the clock while test_mode is 1, through the ICG's SE pin.
@@ -216,7 +225,9 @@ no switch cell exists because the regulator switches VDD_TOK off chip. The RTL c
 isolation of PD_TOK's outputs, on the parent side, with clamp value 0, so no tool inserts further isolation.
 
 Each clamp is a tok_clamp of AND2 gates placed next to the tile pins it serves, so most stand in the east strip and the
-one for in_ready in the west strip. Every tile output is clamped, including its scan outputs. Each tile's clamp enable
+one for in_ready in the west strip. Every tile output is clamped. The scan outputs have a clamp of their own that only
+test_mode opens, because a tile chain may end on a flop without reset and scan_out has no meaning in mode func. Each
+tile's clamp enable
 comes from one flop at the tile's row, a copy of the sequencer's tile_up flop taken one cycle later, because the
 sequencer stands up to 500 um away in the south strip. The same row flop drives the tile's reset and gates in_valid and
 desc_ready into the tile, so the tile cannot take a held beat again and again while it leaves reset. On a loss all eight
@@ -372,17 +383,26 @@ Every flop is a mux-D scan flop except those of tok_reset_sync. SDFH has only a 
 shift simulation accounts for. Chains never cross a power domain or a clock domain, and no chain ends on a synchronizer's
 first stage. The SRAMs are not scanned.
 
-=============  ======  ============  ================  =======================
-Domain         Chains  Ports         Flops (estimate)  Longest chain
-=============  ======  ============  ================  =======================
-each tile      6       [6i+5:6i]     3,000             500 of 800
-top, clk       12      [59:48]       7,500             625 of 800
-top, pclk      1       [60]          100               100 of 800
-=============  ======  ============  ================  =======================
+=============  ======  ============  ===========  ==============
+Domain         Chains  Ports         Flops        Longest chain
+=============  ======  ============  ===========  ==============
+each tile      6       [6i+5:6i]     2,434        406 of 800
+top, clk       12      [59:48]       7,490        625 of 800
+top, pclk      1       [60]          90           90 of 800
+=============  ======  ============  ===========  ==============
 
 The top's clk flops are mostly the descriptor slices (8 x 2 x 261), the ingest slices (8 x 2 x 74), the text registers
-and the registers. A full load takes at most 800 shift cycles, 8 us at 100 MHz. Tile scan outputs pass the clamps, which
-test_mode holds open. The chains are stitched on the database after synthesis, and the RTL ties the scan outputs to 0.
+and the registers. A full load takes at most 625 shift cycles, 6.25 us at 100 MHz. Tile scan outputs pass clamps that
+test_mode alone opens.
+
+The RTL ties the scan outputs to 0, and the chains are stitched on the database right after global placement, so that
+repair and the clock tree see them (``flow/tok_tile/stitch.tcl``, ``flow/tok_top/stitch.tcl``). A tile's flops are cut
+into six columns from west to east, and each chain snakes north through its column from the scan ports on the south
+edge. The top's clk flops are taken in one path north up the west strip, south down the east strip and west along the
+south strip, cut into twelve equal runs. The pclk flops form one chain. A chain whose last flop would be a
+synchronizer's first stage swaps its last two flops. Each port gets a buffer, and the tie cell that held the output low
+is removed. The flow times scan_en and test_mode as ordinary inputs, so repair buffers the enable and fixes hold on the
+shift paths, while sign-off holds them by case analysis in each mode.
 
 Verification
 ------------

@@ -53,6 +53,7 @@ foreach name {CHECK_ODB CHECK_CONFIG CHECK_TILE_ODB} {
 
 set settings [read_settings $::env(CHECK_CONFIG)]
 read_db $::env(CHECK_ODB)
+source flow/common/procs.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -163,6 +164,87 @@ proc check_scan {} {
     "$scan scan flops, [llength $plain] plain flops [lrange $plain 0 2]"
 }
 
+
+# Chains as stitched: each from its scan_in port through SI pins and any
+# repair buffers to its scan_out port, at most 800 flops, one clock, not
+# ending on a synchronizer's first stage, and every scan flop in one chain.
+proc next_in_chain {net} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 64 && [llength $nets] > 0} {incr depth} {
+    set following {}
+    foreach current $nets {
+      foreach bterm [$current getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          lappend found [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI" && [string match SDF* $master]} {
+          lappend found [list flop $inst]
+        } elseif {[regexp {^(BUF|INV)} $master] && [$iterm isInputSignal]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend following $output
+          }
+        }
+      }
+    }
+    set nets $following
+  }
+  return $found
+}
+
+proc check_chains {first last} {
+  global block
+  set chained {}
+  for {set k $first} {$k <= $last} {incr k} {
+    set port "scan_in\[$k\]"
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      verdict 0 "chain $k: no port $port"
+      continue
+    }
+    set net [$bterm getNet]
+    set flops {}
+    set ending ""
+    while {1} {
+      set next [next_in_chain $net]
+      if {[llength $next] != 1} {
+        set ending "branches to [llength $next] places after [llength $flops] flops"
+        break
+      }
+      lassign [lindex $next 0] kind item
+      if {$kind eq "port"} {
+        set ending $item
+        break
+      }
+      if {[dict exists $chained [$item getName]]} {
+        set ending "meets a flop twice"
+        break
+      }
+      dict set chained [$item getName] $k
+      lappend flops $item
+      set net [[$item findITerm QN] getNet]
+    }
+    set clocks [lsort -unique [lmap flop $flops {clock_source [[$flop findITerm CLK] getNet]}]]
+    set last_flop [expr {[llength $flops] ? [[lindex $flops end] getName] : ""}]
+    verdict [expr {$ending eq "scan_out\[$k\]" && [llength $flops] > 0 && [llength $flops] <= 800 \
+      && [llength $clocks] == 1 && ![string match *sync*meta* $last_flop]}] \
+      "chain $k: [llength $flops] flops on [join $clocks ,] to $ending, last $last_flop"
+  }
+  set loose 0
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
+      incr loose
+    }
+  }
+  verdict [expr {$loose == 0}] "$loose scan flops in no chain"
+}
+
 # tile
 proc check_tile {} {
   global die
@@ -186,6 +268,7 @@ proc check_tile {} {
 
   puts "scan"
   check_scan
+  check_chains 0 5
 }
 
 # The block's supply pins lie on one layer.
@@ -256,6 +339,7 @@ proc check_top {} {
 
   puts "scan"
   check_scan
+  check_chains 48 60
 }
 
 # Stream, link and text port pins of tile i lie within tile i's row.

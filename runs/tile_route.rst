@@ -1,0 +1,50 @@
+Tile to GDS
+===========
+
+tile-route-a
+------------
+
+The first pass of the tile through scan stitching, clock tree, routing and GDS, on commit d3f5093 with LANES 4, at 6
+threads. The chains were stitched after global placement (six of 405 and 406 flops), the flow timed scan_en and
+test_mode as signals, and the clock tree builder put the tile's two stage gates on a tree of their own above the
+register trees. Hold repair after the tree added 972 buffers, most of them on scan paths. Global routing had no
+overflow on M2 to M6 (M2 at 53% usage), and detailed routing ended with 0 violations in 37 minutes from synthesis.
+
+The whole ``signoff run`` on that database passed slack, clocks, drc, lvs, grid, ir, equiv, rtl, crossings, power,
+bench, coverage and mutants, and failed three checks::
+
+  FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 1355 pins over; worst u_desc/_2196_/A 4.79 ns (at most 0.32), ...
+  FAIL  gatesim      0 of 24 items passed
+        fail synth/test=workload,...: %Error: tok_power_seq.v:223: Assertion failed in tok_top_tb.dut.u_power_seq.stream[0]
+  ERROR record       runs/signoff.csv has no row for tok_tile: run once with --record, and commit it
+
+The slew misses were constant nets. Every stage unit had an ``advance`` input that tok_tile tied high, since the stage
+clock gates hold the stages, and with the tile synthesized hierarchically the constant reached each unit through its
+port. An INVx1 of a tie cell then drove 346 enable gates in tok_desc, and repair leaves constant nets alone. The inputs
+were removed from the RTL (bfabfb2).
+
+The gate-level runs start from random and all-ones states. The testbench held rst_n low from time zero, so the reset
+synchronizers never saw a falling edge and stayed in their start state on the first clock edge, where tok_power_seq's
+check read a random sequencer. The testbench now starts both resets high and drops them a tenth of a cycle in, and the
+tile's own checks wait for a reset pattern in an assertion-only register, because the tile's reset is a flop of the
+top (0cbc647).
+
+==============================  ==================
+Figure (SS unless noted)        tile-route-a
+==============================  ==================
+setup slack, func               +31.6 ps
+hold slack, func, FF            +12.5 ps
+clock insertion, mean           232 ps (SS), 143 ps (FF)
+clock skew                      36.5 ps
+port skew                       19.5 ps
+utilization after routing       57.4% (54.3% placed)
+cells placed                    23,107
+wire length                     108,037 um, M2 to M6
+router violations, drc          0, 0
+power, bench workload           4.15 mW
+static drop                     0.25% (limit 0.4%)
+==============================  ==================
+
+The tile's timing views were written one corner a session from ``constraints/tok_tile.views.sdc``. The internal clock
+latency in the views is 180 to 230 ps at SS, 139 to 180 ps at TT and 117 to 155 ps at FF.
