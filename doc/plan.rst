@@ -326,18 +326,22 @@ VDD joins VDD_TOK. The top has M1 and M2 rails and M5 and M6 straps in its strip
 (north to south). Over the column the M8 and M9 mesh carries VDD_TOK and VSS only, denser than in the strips, and reaches
 the tile pins through M7.
 
-Bumps lie on a 50 um array. In block coordinates the array is placed at x = 37, 87, 137 um and y = 10, 60, ... 510 um, so
-the first two columns fall over the tile column, the third over the east strip and the first row over the south strip.
-Counting columns i from the west and rows j from the south, both from 0, a bump (i, j) with i + j even is a supply
-bump and one with i + j odd is VSS.
+Bumps lie on a 50 um array. In block coordinates the array is placed at x = 37, 87, 137 um and y = 10, 60, ... 460 um,
+so the first two columns fall over the tile column, the third over the east strip and the first row over the south
+strip. Counting columns i from the west and rows j from the south, both from 0, a bump (i, j) with i + j even is a supply
+bump and one with i + j odd is VSS. A supply bump over the column is VDD_TOK, elsewhere VDD.
 
 ==============  ======  ===========================================================================
 Bumps           Count   Where
 ==============  ======  ===========================================================================
-VDD_TOK         10      columns x = 37 and 87, rows y = 60 to 510, i + j even
-VSS             16      10 over the column, 5 in the east column, 1 in the south row
-VDD             7       6 in the east column (y = 10 to 510), 1 at x = 37 in the south row
+VDD_TOK         9       x = 37 at y = 110 to 410, x = 87 at y = 60 to 460
+VSS             15      5 in each column
+VDD             6       5 in the east column (y = 10 to 410), 1 at x = 37 in the south row
 ==============  ======  ===========================================================================
+
+Each bump lands on a 16 um pad, so the drop analysis feeds it at every M9 strap of its net under the pad, three points
+a strap. ``flow/tok_top/bumps.tcl`` writes these points from the built grid into ``signoff/tok_top.bumps.toml``, and
+``make bumps-check`` fails when the committed file differs from the grid.
 
 No bump position falls over the 12 um west strip, so its VDD comes from the east strip through dedicated M8 straps across
 the column. They connect to nothing in the column. Its VSS comes from the VSS bumps at x = 37, 25 um away.

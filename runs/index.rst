@@ -2,8 +2,9 @@ Runs
 ====
 
 One row per run that decided something, failed ones included. Timing is at the slow corner (SS) with scan flops,
-clock gates, 5% OCV and 30/8 ps uncertainty, with ideal clocks and estimated wires after placement. Hold is at the
-fast corner. Overflow and DRC counts are empty until routing exists. Commits in parentheses mean the working tree
+clock gates, 5% OCV and 30/8 ps uncertainty, with ideal clocks and estimated wires after placement, and from
+sign-off's own extraction and propagated clocks for routed runs. Hold is at the fast corner. Overflow and DRC counts
+are empty until routing exists. Commits in parentheses mean the working tree
 on top of that commit. Layout pictures are drawn by ``flow/common/picture.tcl`` and ``flow/common/picture.py`` from
 the placed database.
 
@@ -151,3 +152,23 @@ the placed database.
      -
      - 144.9 x 483.8 um die, 45,288 cells
      - ``top_place.rst``
+   * - tile-route-a
+     - tok_tile
+     - GDS, whole signoff
+     - +31.6
+     - 0
+     - 12.5
+     - 0
+     - 0
+     - 23,107 cells, 57.4%
+     - ``tile_route.rst``
+   * - top-cts-a
+     - tok_top
+     - clock tree (failed)
+     -
+     -
+     -
+     -
+     -
+     - 9,361 hold buffers, RSZ-0060
+     - ``top_route.rst``

@@ -34,6 +34,45 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
+# Crossings, as the specification's crossing table lists them
+[[crossing]]
+scheme = "synchroniser"
+from = ["tok_pwr_good"]
+to = ["u_pwr_good_sync.meta"]
+reason = "the board regulator's power-good pin, asynchronous to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.ack", "u_apb_bridge.request"]
+reason = "the bridge's four-phase request and acknowledge between pclk and clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta", "u_core_reset_sync.rst_n_out"]
+reason = "the core reset pin, asserted asynchronously and released through tok_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.meta", "u_apb_reset_sync.rst_n_out"]
+reason = "the APB reset pin, asserted asynchronously and released through tok_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.rst_n_out"]
+reason = "the core reset state reaches pclk only through the bridge's tok_sync, so that it answers PSLVERR"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.reg_addr", "u_apb_bridge.reg_strb", "u_apb_bridge.reg_wdata", "u_apb_bridge.reg_write"]
+reason = "held in pclk from before the request rises until the acknowledge returns, and used in clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.hold_rdata", "u_apb_bridge.hold_error"]
+reason = "held in clk from before the acknowledge rises, and taken in pclk only after the synchronized acknowledge"
+
 # Shift mode: every port gets 40% of the 10 ns shift period each way.
 [[timing.port]]
 name = "*"

@@ -7,7 +7,7 @@ set dbu [$block getDbUnitsPerMicron]
 proc clock_buffer {name master x y input} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_clock]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $output
@@ -31,7 +31,7 @@ foreach iterm $::sram_clock_pins {
 # A root buffer at the clk pin drives one repeater for the north half of the
 # column and one for the south half, each about a quarter of the column away,
 # which feed the gates directly. An ICGx1 is too weak for the tile's clock pin
-# and the wire to it, so a buffer beside the pin takes the gated clock.
+# and the wire to it, so a buffer beside the gate drives the gated clock.
 set clock_port [$block findBTerm clk]
 set port_box [[lindex [$clock_port getBPins] 0] getBBox]
 set gates [lsort -integer -index 1 [lmap pin $::tile_gate_pins {list $pin [lindex [[$pin getInst] getLocation] 1]}]]
@@ -56,10 +56,10 @@ foreach item $gates {
       set tile_pin $iterm
     }
   }
-  set box [$tile_pin getBBox]
+  lassign [$gate getLocation] gate_x gate_y
   set name "clk_tile_[string map {[ _ ] _ . _ / _} [$gate getName]]"
   $tile_pin disconnect
-  set driver [clock_buffer $name BUFx16f_ASAP7_75t_L [expr {[$box xMin] - 3000}] [$box yMin] $gated]
+  set driver [clock_buffer $name BUFx16f_ASAP7_75t_L $gate_x [expr {$gate_y + 270 * $dbu / 1000}] $gated]
   $tile_pin connect $driver
   puts "clock: [$gate getName] on the $branch trunk, [[$tile_pin getInst] getName] behind $name"
 }

@@ -54,7 +54,7 @@ export POST_FLOORPLAN_TCL = flow/common/scan.tcl
 export MACRO_PLACEMENT_TCL = flow/tok_top/macros.tcl
 export POST_TAPCELL_TCL = flow/tok_top/rows.tcl
 export TOP_WEST_STRIP = 12
-export TOP_EAST_STRIP = 26
+export TOP_EAST_STRIP = 30
 export TOP_SOUTH_STRIP = 20
 export TOP_CHANNEL = 6
 export TOP_CORE_MARGIN = 0.54
@@ -78,7 +78,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/tok_top/clock_pre.tcl
 export POST_CTS_TCL = flow/tok_top/clock.tcl
 export TOK_SDC_FILE = constraints/tok_top.flow.sdc
-export HOLD_SLACK_MARGIN = 15
+# Sign-off's 8 ps of hold uncertainty is in the SDC already, and most hold
+# paths here are scan paths between neighbours.
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # reports
