@@ -915,11 +915,8 @@ module tok_top_tb;
     end
   endtask
 
-  // Both resets from power-on, with checks from the point where reset has acted.
-  // The resets start high and fall before the first clock edge, so the reset
-  // synchronizers clear at once even from a random start.
+  // Both resets from power-on, with checks from the point where reset has acted
   task automatic reset_all();
-    #(0.1 * period_ns);
     rst_n = 1'b0;
     presetn = 1'b0;
     req_expect = 2;
@@ -1331,7 +1328,11 @@ module tok_top_tb;
     good_fall_cycles = 25;
     reset_all();
 
-    // test_mode holds the request high
+    // test_mode holds the request high. It also opens the clamps of tiles that
+    // have never been reset, so the pulse is given in a core reset, which keeps
+    // the descriptor slices empty, and a full reset follows.
+    rst_n = 1'b0;
+    wait_cycles(2);
     #(0.3 * period_ns);
     test_mode = 1'b1;
     req_expect = 2;
@@ -1344,6 +1345,7 @@ module tok_top_tb;
     wait_cycles(3);
     req_expect = 0;
     wait_cycles(5);
+    reset_all();
 
     reg_check(REG_PWR_STATUS, power_status(STATE_OFF, 1'b0, 1'b0));
     reg_write(REG_PWR_SETTLE, settle);
@@ -1951,6 +1953,11 @@ module tok_top_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     end
+    // The resets start high and fall before the first clock edge, so the reset
+    // synchronizers clear at once even from a random start.
+    #(0.1 * period_ns);
+    rst_n = 1'b0;
+    presetn = 1'b0;
     init_state();
     wait_cycles(1);
     case (test)

@@ -128,7 +128,7 @@ proc column_plan {tile_width tile_height sram_width sram_height count} {
   set pitch [expr {round(($tile_height + $::env(TOP_CHANNEL)) / $grid) * $grid}]
   set core_right [expr {ceil(($tile_x + $tile_width + $::env(TOP_EAST_STRIP) - $margin) / 0.054) * 0.054 + $margin}]
   set column_top [expr {$tile_y + ($count - 1) * $pitch + $tile_height}]
-  set core_top [expr {ceil(($column_top - $margin) / 0.54) * 0.54 + $margin}]
+  set core_top [expr {ceil(($column_top + $::env(TOP_NORTH_STRIP) - $margin) / 0.54) * 0.54 + $margin}]
   set plan [dict create die [list 0 0 [expr {$core_right + $margin}] [expr {$core_top + $margin}]] \
     core [list $margin $margin $core_right $core_top]]
   for {set i 0} {$i < $count} {incr i} {

@@ -53,9 +53,12 @@ export PRE_FLOORPLAN_TCL = flow/tok_top/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/common/scan.tcl
 export MACRO_PLACEMENT_TCL = flow/tok_top/macros.tcl
 export POST_TAPCELL_TCL = flow/tok_top/rows.tcl
-export TOP_WEST_STRIP = 12
+export TOP_WEST_STRIP = 20
 export TOP_EAST_STRIP = 30
 export TOP_SOUTH_STRIP = 20
+# A few rows above the column, where the tree builder puts buffers between the
+# strips; with none, one over the column could not be legalized.
+export TOP_NORTH_STRIP = 4.32
 export TOP_CHANNEL = 6
 export TOP_CORE_MARGIN = 0.54
 export MIN_ROUTING_LAYER = M2
