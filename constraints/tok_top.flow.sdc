@@ -8,3 +8,7 @@ source constraints/tok_top.func.sdc
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core -max 200 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
+# Flow only: scan_en is a test input that both sign-off modes hold constant, so
+# its own paths to the scan flops' SE pins are not repaired. Repair still sizes
+# its tree by fanout and slew, and fixes hold on the shift paths.
+set_false_path -from [get_ports scan_en]

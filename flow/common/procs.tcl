@@ -322,3 +322,52 @@ proc nearest_clock_leaf {x y} {
   }
   return $best
 }
+
+# Taps that lie in no row go, and every row without a tap gets one at its west
+# end.
+proc retap_rows {} {
+  set block [ord::get_db_block]
+  set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+  set boxes [lmap row [$block getRows] {$row getBBox}]
+  set taps {}
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $tap_master} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set inside 0
+    foreach box $boxes {
+      if {$y == [$box yMin] && $x >= [$box xMin] && $x + [$tap_master getWidth] <= [$box xMax]} {
+        set inside 1
+        break
+      }
+    }
+    if {$inside} {
+      lappend taps [list $x $y]
+    } else {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  set added 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set tapped 0
+    foreach tap $taps {
+      lassign $tap x y
+      if {$y == [$box yMin] && $x >= [$box xMin] && $x < [$box xMax]} {
+        set tapped 1
+        break
+      }
+    }
+    if {!$tapped} {
+      set tap [odb::dbInst_create $block $tap_master "TAP_ROW_[$row getName]"]
+      $tap setOrient [$row getOrient]
+      $tap setLocation [$box xMin] [$box yMin]
+      $tap setPlacementStatus FIXED
+      incr added
+    }
+  }
+  puts "retap_rows: $removed taps outside rows removed, $added added"
+}

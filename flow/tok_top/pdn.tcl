@@ -53,6 +53,7 @@ foreach row [$block getRows] {
   odb::dbRow_create $block ${name}_west $site $row_left $y $orient HORIZONTAL [expr {($west_end - $row_left) / $step}] $step
   odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL [expr {($row_right - $east_start) / $step}] $step
 }
+retap_rows
 
 # domains
 set region [odb::dbRegion_create $block TOK_COLUMN]
