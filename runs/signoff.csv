@@ -1,0 +1,18 @@
+name,figure,value
+tok_tile,bench_dense_end_ns,5381
+tok_tile,bench_dense_start_ns,4861
+tok_tile,bench_ingest_gbytes_per_s,64
+tok_tile,bench_latency_cycles,12
+tok_tile,cell_area_um2,3014.28
+tok_tile,core_area_um2,5207.98
+tok_tile,die_area_um2,5374.77
+tok_tile,excepted_endpoints,64
+tok_tile,exceptions,6
+tok_tile,hold_slack_ns,0.011724
+tok_tile,multicycles,7
+tok_tile,period_ns,1
+tok_tile,power_mw,4.12005
+tok_tile,setup_slack_ns,0.012182
+tok_tile,synth_cells,22028
+tok_tile,timed_endpoints,10336
+tok_tile,wire_length_um,106158
