@@ -2,9 +2,7 @@
 source constraints/tok_top.func.sdc
 
 # Repair must see the scan enable's fanout and the shift paths' hold, so the
-# flow times scan_en as a signal. test_mode stays at 0: timed as a signal it
-# reaches every tile pin through the clamps and the gates, paths that neither
-# mode has, and repair spent itself on them.
+# flow times scan_en as a signal.
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core -max 200 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
@@ -12,3 +10,11 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 # its own paths to the scan flops' SE pins are not repaired. Repair still sizes
 # its tree by fanout and slew, and fixes hold on the shift paths.
 set_false_path -from [get_ports scan_en]
+
+# Flow only: test_mode is free as well, so that repair buffers its net and the
+# ports behind the scan clamps, but its own paths, which reach every tile pin
+# through the clamps and gates and which neither mode has, are cut.
+unset_case_analysis [get_ports test_mode]
+set_input_delay {*}$core -max 200 [get_ports test_mode]
+set_input_delay {*}$core -min 0 [get_ports test_mode]
+set_false_path -from [get_ports test_mode]

@@ -80,7 +80,5 @@ set asynchronous_inputs [get_ports {rst_n presetn tok_pwr_good}]
 set_max_delay -ignore_clock_latency 4000 -from $asynchronous_inputs
 # Same inputs, no hold relation to any clock.
 set_false_path -hold -from $asynchronous_inputs
-# tok_pwr_req is held high by test_mode, so only its bound remains.
-set_max_delay -ignore_clock_latency 4000 -to [get_ports tok_pwr_req]
-# Same output, no hold relation to any clock.
-set_false_path -hold -to [get_ports tok_pwr_req]
+# tok_pwr_req is held high by test_mode, so it is a constant in this mode and
+# takes no bound.

@@ -277,6 +277,12 @@ The first synthesis at LANES 4 gave 23,459 cells, and with scan flops swapped in
 strips as planned, the placed top measured 147.1 x 499.5 um (run top-place-b, on a tile placed 2% larger). The table
 keeps the first estimate, from which the strips were sized.
 
+The first routed passes widened three strips. The tiles' configuration buses leave the registers in the south strip
+and run north to each tile's south edge, up to 637 wires abreast beside tiles 1 and 2, which overflowed M3 in a 12 um
+west strip, so the west strip is 20 um. Hold buffers on the descriptor paths crowd the east strip, which is 30 um. A
+north strip of 4.32 um (eight rows) gives the clock tree legal rows above the column. The records of these runs are in
+``runs/top_route.rst``.
+
 Sizes
 ~~~~~
 
@@ -285,8 +291,10 @@ Item                 First estimate   Derivation
 ===================  ===============  ======================================================================
 Tile                 112 x 56 um      from A above, 2:1, wide west to east
 Channels             6 um             between tiles, at most 12 um
-West strip           12 um            one ingest slice (about 150 flops, 100 um²) and a clock gate per row
-East strip           26 um            8.36 um SRAM flush with the east edge, 17.6 um for the registers
+West strip           12 um            one ingest slice (about 150 flops, 100 um²) and a clock gate per row;
+                                      20 um since top-route-e
+East strip           26 um            8.36 um SRAM flush with the east edge, 17.6 um for the registers;
+                                      30 um since top-route-e
 South strip          20 um            about 1,100 flops and their logic, 800 um² in 3,000 um²
 Column height        490 um           8 x 56 + 7 x 6
 Die                  150 x 522 um     12 + 112 + 26 wide, 20 + 6 + 490 + 6 high
@@ -343,7 +351,7 @@ Each bump lands on a 16 um pad, so the drop analysis feeds it at every M9 strap 
 a strap. ``flow/tok_top/bumps.tcl`` writes these points from the built grid into ``signoff/tok_top.bumps.toml``, and
 ``make bumps-check`` fails when the committed file differs from the grid.
 
-No bump position falls over the 12 um west strip, so its VDD comes from the east strip through dedicated M8 straps across
+No bump position falls over the 20 um west strip, so its VDD comes from the east strip through dedicated M8 straps across
 the column. They connect to nothing in the column. Its VSS comes from the VSS bumps at x = 37, 25 um away.
 
 IR budget

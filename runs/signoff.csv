@@ -16,3 +16,21 @@ tok_tile,setup_slack_ns,0.012182
 tok_tile,synth_cells,22028
 tok_tile,timed_endpoints,10336
 tok_tile,wire_length_um,106158
+tok_top,bench_dense_end_ns,5381
+tok_top,bench_dense_start_ns,4861
+tok_top,bench_ingest_gbytes_per_s,64
+tok_top,bench_latency_cycles,12
+tok_top,cell_area_um2,6410.88
+tok_top,core_area_um2,74712.3
+tok_top,die_area_um2,75404
+tok_top,excepted_endpoints,4930
+tok_top,exceptions,22
+tok_top,hold_slack_ns,-0.03871
+tok_top,max_delays_ns,5
+tok_top,multicycles,7
+tok_top,period_ns,1
+tok_top,power_mw,118.963
+tok_top,setup_slack_ns,-0.037816
+tok_top,synth_cells,32953
+tok_top,timed_endpoints,39819
+tok_top,wire_length_um,379423

@@ -34,6 +34,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
+# APB inputs that the bridge does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "the interface specification ignores PPROT and the two low address bits (registers are word aligned)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the bridge starts an access on PSEL and holds PREADY low for at least two wait states while it crosses to clk and back, so PREADY is only ever high in the access phase and PENABLE adds nothing"
+
 # Crossings, as the specification's crossing table lists them
 [[crossing]]
 scheme = "synchroniser"

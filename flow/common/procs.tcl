@@ -254,7 +254,7 @@ proc stitch_chain {scan_in_port scan_out_port flops} {
     set qn [$flop findITerm QN]
     set previous [$qn getNet]
     if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "[$flop getName]_scan_qn"]
+      set previous [odb::dbNet_create $block "[string map {\\ "" [ _ ] _ . _ / _} [$flop getName]]_scan_qn"]
       $qn connect $previous
     }
   }

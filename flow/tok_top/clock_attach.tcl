@@ -57,7 +57,7 @@ foreach item $gates {
     }
   }
   lassign [$gate getLocation] gate_x gate_y
-  set name "clk_tile_[string map {[ _ ] _ . _ / _} [$gate getName]]"
+  set name "clk_tile_[string map {\\ "" [ _ ] _ . _ / _} [$gate getName]]"
   $tile_pin disconnect
   set driver [clock_buffer $name BUFx16f_ASAP7_75t_L $gate_x [expr {$gate_y + 270 * $dbu / 1000}] $gated]
   $tile_pin connect $driver
