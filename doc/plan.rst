@@ -416,6 +416,15 @@ synchronizer's first stage swaps its last two flops. Each port gets a buffer, an
 is removed. The flow times scan_en and test_mode as ordinary inputs, so repair buffers the enable and fixes hold on the
 shift paths, while sign-off holds them by case analysis in each mode.
 
+RTL freeze
+----------
+
+The RTL is frozen from the first full pass to GDS on. Its last changes came from that pass's reports: the stage units
+lost their tied-high ``advance`` inputs (slew on constant nets in the routed tile), the tiles' scan outputs got a clamp
+of their own on test_mode (unknown scan_out in the four-state power-cycle simulation), and the tile's checks wait for a
+reset pattern (gate-level runs from an all-ones start). A later change needs a reason from a report, a review or a
+failing test, named in its commit.
+
 Verification
 ------------
 

@@ -172,3 +172,63 @@ the placed database.
      -
      - 9,361 hold buffers, RSZ-0060
      - ``top_route.rst``
+   * - tile-route-b
+     - tok_tile
+     - GDS, whole signoff (PASS)
+     - +12.2
+     - 0
+     - 11.7
+     - 0
+     - 0
+     - 22,366 cells, 58.3%
+     - ``tile_route.rst``
+   * - top-place-d
+     - tok_top
+     - clock tree
+     - -313.3 (test_mode)
+     - -463,673
+     - -11.9
+     - 
+     - 
+     - 
+     - ``top_route.rst``
+   * - top-route-e
+     - tok_top
+     - global route (failed)
+     - +0.7
+     - 
+     - 
+     - 543
+     - 
+     - 3,467 hold buffers
+     - ``top_route.rst``
+   * - top-cts-f
+     - tok_top
+     - clock tree (failed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - DPL-0036
+     - ``top_route.rst``
+   * - top-cts-h
+     - tok_top
+     - clock tree
+     - -41.6
+     - 
+     - -113.1
+     - 
+     - 
+     - 59 hold buffers
+     - ``top_route.rst``
+   * - top-route-i
+     - tok_top
+     - GDS, whole signoff (FAIL)
+     - -37.8
+     - -2,715
+     - -38.7
+     - 0
+     - 0
+     - 154.98 x 486.54 um, 51,842 cells
+     - ``top_route.rst``

@@ -48,3 +48,31 @@ static drop                     0.25% (limit 0.4%)
 
 The tile's timing views were written one corner a session from ``constraints/tok_tile.views.sdc``. The internal clock
 latency in the views is 180 to 230 ps at SS, 139 to 180 ps at TT and 117 to 155 ps at FF.
+
+tile-route-b
+------------
+
+The tile rebuilt from synthesis on commit 0cbc647 at 8 threads, with the stage ``advance`` inputs gone, then its
+timing views one corner a session. The whole ``signoff run`` gave SIGNOFF PASS with 26 checks passed, after the
+testbench's resets were made to fall before the first clock edge and the power run's test_mode pulse was moved into a
+core reset (96c5ef1), which gatesim had called for (24 of 24 after). The electrical misses of tile-route-a are gone.
+
+==============================  ==================  ==================
+Figure (SS unless noted)        tile-route-a        tile-route-b
+==============================  ==================  ==================
+synthesized cells               23,153              22,028
+die                             105.84 x 52.92 um   103.68 x 51.84 um
+setup slack, func               +31.6 ps            +12.2 ps
+hold slack, FF                  +12.5 ps            +11.7 ps
+clock insertion, mean           232 ps              228 ps
+clock skew, port skew           36.5 ps, 19.5 ps    36.5 ps, 19.2 ps
+utilization after routing       57.4%               58.3% (limit 54% +-2)
+slew misses                     1,355 pins          0
+power, bench workload           4.15 mW             4.12 mW
+static drop                     0.25%               0.34% (limit 0.4%)
+coverage, lines and branches    94.1%, 92.5%        100%, 100%
+mutants                         27 of 30            28 of 30
+==============================  ==================  ==================
+
+The utilization target holds at placement (54.3%), and the clock tree, hold buffers and repairs add four points by the
+end, so the routed tile misses the project's own utilization check, which is listed in ``signoff/pending``.

@@ -97,3 +97,81 @@ Repair was chasing hold from the scan_en port to 7,580 SE pins, behind 450 ps of
 hold scan_en constant, so these paths do not exist there, and the flow SDC now cuts them with a false path of its
 own (the mode SDCs have none). The same run's worst setup path, -41.6 ps into ``u_tile_7/scan_en``, was of the same
 kind.
+
+top-route-i
+-----------
+
+The first top to reach GDS, on commit 00b447e with the routed tile of tile-route-b (views one corner a session). The
+tree took 8,647 hold buffers and global routing 3,839 more, with no overflow (14% usage). Detailed routing ended with 0
+violations. The final report's SPEF reader stopped on the trunk's net names, which kept the backslashes of the escaped
+gate names (``STA-1670 ... syntax error``); the 16 names were corrected in the database before the final report, as
+6085f7b now writes them.
+
+The whole ``signoff run`` at tok_top gave SIGNOFF FAIL with 23 checks passed, drc, lvs, routing, equiv, rtl, crossings,
+levels, gatesim, bench, coverage, mutants and power among them::
+
+  FAIL  structure    unread_input: apb_paddr[0], apb_paddr[1], apb_penable, apb_pprot[0], apb_pprot[1] and 1 more
+  ERROR ir           power.sources: ['M9', 36.828, 102.0] lies on no wire of VDD_TOK
+  FAIL  slack        setup/func/SS: -0.037816 ns, u_tile_7/idle to u_regs/cfg_delim[497]$_SDFFE_PN0P_/D
+                     hold/func/FF: -0.03871 ns, scan_in[49] to u_regs/cfg_delim[129]$_SDFFE_PN0P_/SI
+  FAIL  clocks       port_skew/func/SS/clk: 0.10969 ns (at most 0.05), u_regs/cfg_escape[45]$_SDFFE_PN0P_/CLK
+                     slew/func/TT: 135.54 ps (at most 60), u_regs/cfg_delim[3]$_SDFFE_PN0P_/CLK
+  FAIL  electrical   slew/func/SS: 3767 pins over; worst row[7].u_ingest_slice/u_skid_gate/u_icg/SE 4.848 ns
+                     port_buffers: 48 ports meet logic with no buffer or pad between: scan_out[0], ...
+  FAIL  exceptions   set_max_delay at constraints/tok_top.shift.sdc:84, set_false_path at :86 match no path
+
+Three of these were settled without touching the layout (6085f7b): the APB inputs that the bridge does not read are
+listed under ``[[allow]]`` with the specification's reasons (structure 7 of 7), the shift SDC no longer bounds
+tok_pwr_req, which test_mode holds high (exceptions 3 of 3), and the bump file, written from an earlier floorplan, was
+written again from this grid. The drop then measured::
+
+  fail drop/VDD: 5.1267 % (at most 2), 35.9 mV at row[7].u_text_ram/u_ram (150.26, 456.72)
+  fail drop/VSS: 3.5481 % (at most 2), 24.8 mV at row[1].u_text_ram/u_ram (150.26, 106.8)
+
+VDD_TOK passes. The worst points are the SRAMs at the east edge, beyond the last bump column and fed through a macro
+grid on M4 and M5 only.
+
+The slew misses come from the flow: its SDC held test_mode at 0, and repair leaves constant nets alone, so test_mode's
+net and the 48 tile scan outputs behind their test_mode clamps stayed unbuffered. The flow SDC now frees test_mode and
+cuts its paths instead. A placement of the top with it (variant probe) buffered test_mode and every scan_out port; it
+has not been routed yet.
+
+The port skew, the clock slew and most setup misses trace to the leaves of the register tree in the south strip. One
+leaf buffer (``clkbuf_leaf_32_clk_regs``) drives 21 sinks through 201 ps, which makes row 4's ``live`` flop launch at
+571 ps against a mean of 422 ps. The tiles themselves line up: in flat timing their flops arrive at a mean of 419 ps
+(400 to 456 ps a tile) against 422 ps for the top's registers.
+
+=====================================  ======================================
+Figure (sign-off extraction)           top-route-i
+=====================================  ======================================
+die                                    154.98 x 486.54 um
+placed cells of the top's own          51,842 (68.9% of the core, tiles too)
+cells at every level                   187,095 (tiles counted once each)
+setup, func, SS                        -37.8 ps (130 endpoints)
+hold, func and shift, FF               -38.7 ps (61 endpoints)
+setup, shift, SS                       -26.8 ps
+clock insertion, mean                  422 ps; skew 153 ps
+port register skew                     110 ps (limit 50)
+power, bench workload                  119.0 mW (93.0 mW in the tiles)
+static drop                            VDD 5.13%, VSS 3.55%, VDD_TOK within 2.0%
+router violations, drc                 0, 0
+=====================================  ======================================
+
+Own checks on top-route-i and tile-route-b
+------------------------------------------
+
+=====================  ========  =====================================================================================
+Check                  Verdict   Figures
+=====================  ========  =====================================================================================
+floorplan, tile        FAIL      utilization 58.3% routed (54% +-2); chains 6 of 405 and 406 flops; SLVT 0%
+floorplan, top         PASS      channels 6.48 um; 13 chains (624 to 625 on clk, 90 on pclk); SLVT 18.4% of the
+                                 top, 4.1% of the chip (230,770 cells)
+scan shift             PASS      every chain at both levels, tile in Icarus, top with its tiles in Verilator
+four-state             PASS      80 APB holding flops unknown in reset, none once the tiles are up; 139
+                                 descriptors after the restart match the model
+flat timing            FAIL      SS func setup -107.5 ps, hold -14.4 ps; SS shift setup -26.8 ps; FF hold -49.5 ps
+=====================  ========  =====================================================================================
+
+Flat timing is worse than sign-off's by about 70 ps of setup because it sees the paths inside the tiles. Its worst
+path runs from row 4's ``live`` flop, behind the slow leaf, through the tile's input gate into u_tile_4's ``in_ready``,
+which also passes a hold buffer that the tile's own repair put on its in_valid input (72 ps).
