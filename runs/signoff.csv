@@ -24,7 +24,7 @@ tok_top,cell_area_um2,6410.88
 tok_top,core_area_um2,74712.3
 tok_top,die_area_um2,75404
 tok_top,excepted_endpoints,4930
-tok_top,exceptions,22
+tok_top,exceptions,20
 tok_top,hold_slack_ns,-0.03871
 tok_top,max_delays_ns,5
 tok_top,multicycles,7
