@@ -2,10 +2,14 @@
 include = ["signoff/tok_top.limits.toml", "signoff/tok_top.coverage.toml", "signoff/tok_top.bumps.toml"]
 design = "designs/tok_top.json"
 
+# The flow variant whose results are judged: signoff run ... -D variant=NAME
+[vars]
+variant = "base"
+
 [files]
-synth = "build/tok_top/results/asap7/tok_top/base/1_2_yosys.v"
-odb = "build/tok_top/results/asap7/tok_top/base/6_final.odb"
-gds = "build/tok_top/results/asap7/tok_top/base/6_final.gds"
+synth = "build/tok_top/results/asap7/tok_top/$variant/1_2_yosys.v"
+odb = "build/tok_top/results/asap7/tok_top/$variant/6_final.odb"
+gds = "build/tok_top/results/asap7/tok_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
