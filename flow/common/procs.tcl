@@ -371,3 +371,16 @@ proc retap_rows {} {
   }
   puts "retap_rows: $removed taps outside rows removed, $added added"
 }
+
+# A placed buffer from a net, returning the net that it drives.
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}

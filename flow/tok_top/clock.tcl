@@ -7,6 +7,7 @@ source flow/tok_top/clock_attach.tcl
 set ::clock_tree_built 1
 source $::env(TOK_SDC_FILE)
 estimate_parasitics -placement
+source flow/tok_top/trunk_delay.tcl
 report_clock_latency -clock clk -include_internal_latency
 
 # Hold repair across the tile edge and along the chains needs more buffers

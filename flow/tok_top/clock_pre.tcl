@@ -1,18 +1,5 @@
 # Clock pins held back from the tree builder, and the clock split by side
 
-# A placed buffer from a net, returning the net that it drives.
-proc clock_buffer {name master x y input} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block ${name}_clock]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  return $output
-}
-
 # The tree builder would give the SRAMs a macro tree of their own, clocked well
 # ahead of the registers that they exchange data with, so their pins join the
 # register tree's nearest leaves once it stands.

@@ -81,10 +81,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/tok_top/clock_pre.tcl
 export POST_CTS_TCL = flow/tok_top/clock.tcl
 export TOK_SDC_FILE = constraints/tok_top.flow.sdc
+# Delay added ahead of the tile trunk (flow/tok_top/trunk_delay.tcl), from the
+# tiles' flops against the top's port registers in flat timing.
+export TOP_TRUNK_DELAY = 70
 # Sign-off's 8 ps of hold uncertainty is in the SDC already, and most hold
 # paths here are scan paths between neighbours.
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
+
+# Routed slews read up to 15% over the flow's estimate on the register bank's
+# buffers (run top-route-j: 0.33 to 0.37 ns against 0.32), so repair aims
+# at 80% of the limit.
+export SLEW_MARGIN = 20
 
 # reports
 export SKIP_REPORT_METRICS = 1
