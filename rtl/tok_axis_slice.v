@@ -4,9 +4,12 @@
 // at one beat a cycle. The sender's s_enable says whether s_ready may be high
 // in the next cycle, and load places one beat into an empty slice without a
 // handshake on the input side. Both data registers hold on a gated clock
-// rather than a feedback mux, which halves the cells of a wide slice.
+// rather than a feedback mux, which halves the cells of a wide slice. A slice
+// built with HAS_LOAD 0 ignores load and load_data and has no load logic, so
+// a parent that never loads leaves no constant nets across the slice.
 module tok_axis_slice #(
-  parameter WIDTH = 8
+  parameter WIDTH = 8,
+  parameter HAS_LOAD = 1
 ) (
   input  wire             clk,
   input  wire             rst_n,
@@ -25,6 +28,19 @@ module tok_axis_slice #(
   reg             skid_valid;
   reg [WIDTH-1:0] skid_data;
 
+  wire             load_i;
+  wire [WIDTH-1:0] load_data_i;
+
+  generate
+    if (HAS_LOAD) begin : g_load
+      assign load_i = load;
+      assign load_data_i = load_data;
+    end else begin : g_no_load
+      assign load_i = 1'b0;
+      assign load_data_i = {WIDTH{1'b0}};
+    end
+  endgenerate
+
   wire s_fire;
   wire m_free;
   wire skid_next;
@@ -40,7 +56,7 @@ module tok_axis_slice #(
       skid_valid <= 1'b0;
       s_ready <= 1'b0;
     end else begin
-      if (load) begin
+      if (load_i) begin
         m_valid <= 1'b1;
       end else if (m_free) begin
         m_valid <= skid_valid | s_fire;
@@ -54,15 +70,15 @@ module tok_axis_slice #(
   wire main_clk;
 
   tok_clock_gate u_main_gate (
-    .enable(load | m_free),
+    .enable(load_i | m_free),
     .test_enable(test_mode),
     .clk_in(clk),
     .clk_out(main_clk)
   );
 
   always @(posedge main_clk) begin
-    if (load) begin
-      m_data <= load_data;
+    if (load_i) begin
+      m_data <= load_data_i;
     end else begin
       m_data <= skid_valid ? skid_data : s_data;
     end
@@ -84,7 +100,7 @@ module tok_axis_slice #(
 
   // a load needs an empty, closed slice
   always @(posedge clk) begin
-    if (rst_n && load) begin
+    if (rst_n && load_i) begin
       assert (!m_valid && !skid_valid && !s_fire);
     end
   end

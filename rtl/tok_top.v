@@ -292,7 +292,7 @@ module tok_top (
       // descriptor slice
       wire desc_slice_ready;
 
-      tok_axis_slice #(.WIDTH(260)) u_desc_slice (
+      tok_axis_slice #(.WIDTH(260), .HAS_LOAD(0)) u_desc_slice (
         .clk(clk),
         .rst_n(core_rst_n),
         .test_mode(test_mode),
