@@ -232,3 +232,33 @@ the placed database.
      - 0
      - 154.98 x 486.54 um, 51,842 cells
      - ``top_route.rst``
+   * - make-signoff-a
+     - both
+     - GDS, whole signoff at both levels (tile PASS, top OPEN)
+     - -47.0
+     - (not kept)
+     - -16.1
+     - 0
+     - 0
+     - tile as tile-route-b; top misses in ``make_signoff.rst``
+     - ``make_signoff.rst``
+   * - top-route-j
+     - tok_top
+     - GDS, signoff timing, clocks, electrical, ir, power
+     - -54.0
+     - 
+     - -26.6
+     - 0
+     - 
+     - 61,016 cells, 21,743 hold buffers
+     - ``top_route.rst``
+   * - top-route-k
+     - tok_top
+     - detailed route (cut off)
+     - -17 (global route)
+     - 
+     - 
+     - 0
+     - 
+     - 14,385 + 1,792 hold buffers
+     - ``top_route.rst``

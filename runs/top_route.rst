@@ -175,3 +175,50 @@ flat timing            FAIL      SS func setup -107.5 ps, hold -14.4 ps; SS shif
 Flat timing is worse than sign-off's by about 70 ps of setup because it sees the paths inside the tiles. Its worst
 path runs from row 4's ``live`` flop, behind the slow leaf, through the tile's input gate into u_tile_4's ``in_ready``,
 which also passes a hold buffer that the tile's own repair put on its in_valid input (72 ps).
+
+top-route-j
+-----------
+
+The register tree of top-route-i served both strips from one H-tree whose branch buffers all stand in the east strip,
+since the column of tiles covers the middle of the die. ``clkbuf_leaf_32_clk_regs``, named above as a south-strip
+leaf, stands at (15.5, 295.4) um in the west strip, and its parent ``clkbuf_4_8_0_clk_regs`` at (126.6, 280.8) um in the
+east strip drives it over a 110 um wire across the column; seven such nets cross the column (read from the routed
+database by a development script). The west strip's u_regs configuration registers hang on those leaves.
+
+``flow/tok_top/clock_pre.tcl`` now splits clk before the tree builder runs: a root buffer beside the clk pin takes the
+west strip's 980 sinks and one in the east strip at the same height takes the other 1,200, and the tree builder builds a
+tree under each. A trial on the placed database (placement parasitics, SS) left no clock net across the column but the
+root's. The run reused the placement of the test_mode flow fix (variant ``probe``, commit 2b32872 with the split) and
+was judged by ``signoff run --only timing,clocks,electrical,ir,power -D variant=probe``.
+
+=====================================  ======================  ======================
+Figure (sign-off extraction)           top-route-i             top-route-j
+=====================================  ======================  ======================
+setup, func, SS                        -37.8 ps                -54.0 ps (39 endpoints)
+worst setup path                       u_tile_7 idle to        APB read, reg_addr to
+                                       u_regs cfg_delim        hold_rdata (1 ns bound)
+hold, FF                               -38.7 ps                -26.6 ps (255 endpoints)
+port register skew, SS                 110 ps                  65 ps (70 ps at FF)
+clock slew, TT                         135.5 ps                84.5 ps
+hold buffers (CTS and global route)    12,486                  21,743
+placed cells of the top's own          51,842                  61,016
+tiles' flops against port registers    -7.8 ps                 -71.1 ps (flat, SS)
+static drop VDD, VSS                   5.13%, 3.55%            5.09%, 3.45%
+=====================================  ======================  ======================
+
+The tree is better, but the tiles' clocks, which come from their own trunk, now arrive 71 ps before the top's port
+registers, and hold repair paid for it on every tile-to-top path. The clock slew left is at the registers of
+``clknet_leaf_36_clk_east_root_clock_regs``, which also drives row 1's SRAM clock pins. Electrical fails on 3,440 pins of
+constant nets in the descriptor slices: an INVx2 from a tie cell drives 260 OA21 inputs at 1.66 ns of slew, because
+the slice's tied-off ``load`` input leaves its load multiplexers in place under hierarchical synthesis, and repair
+skips constant nets. The same nets were in top-route-i's report, where test_mode's net stood first.
+
+top-route-k
+-----------
+
+The next run took the clock fixes of top-route-j's findings from synthesis: a buffer of its own for each SRAM clock pin,
+fed from the nearest ungated leaf's input net, and a chain of three BUFx4 (82.6 ps at SS with placement parasitics,
+against a ``TOP_TRUNK_DELAY`` of 70 ps) ahead of the tile trunk's root, with the descriptor slices built without their
+load logic. It reached global route with no overflow, 14,385 hold buffers after the tree and 1,792 more at global route,
+and a setup WNS of -17 ps there. The machine it ran on was shut down during detailed routing, so it has no routed figures;
+top-route-l repeats it from the same files.
