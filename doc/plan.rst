@@ -423,7 +423,9 @@ The RTL is frozen from the first full pass to GDS on. Its last changes came from
 lost their tied-high ``advance`` inputs (slew on constant nets in the routed tile), the tiles' scan outputs got a clamp
 of their own on test_mode (unknown scan_out in the four-state power-cycle simulation), and the tile's checks wait for a
 reset pattern (gate-level runs from an all-ones start). A later change needs a reason from a report, a review or a
-failing test, named in its commit.
+failing test, named in its commit. The one change since the freeze builds the descriptor slice without load logic
+(``tok_axis_slice`` parameter ``HAS_LOAD`` 0), because its tied-off load port left constant nets of 260 pins in each
+slice, which repair does not buffer (signoff electrical on the routed top, 1.66 ns of slew).
 
 Verification
 ------------

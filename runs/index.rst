@@ -262,3 +262,23 @@ the placed database.
      - 
      - 14,385 + 1,792 hold buffers
      - ``top_route.rst``
+   * - top-route-l
+     - tok_top
+     - GDS, whole signoff (OPEN)
+     - -39.0
+     - -193.6
+     - -21.3
+     - 0
+     - 0
+     - 154.98 x 486.54 um, 49,196 cells
+     - ``top_route.rst``
+   * - eco-a
+     - tok_top
+     - routed ECO, signoff timing, clocks, electrical
+     - -47.0
+     - -616.7
+     - -33.3
+     - 0
+     - 0
+     - 2,280 hold buffers added
+     - ``top_route.rst``

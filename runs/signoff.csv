@@ -20,17 +20,17 @@ tok_top,bench_dense_end_ns,5381
 tok_top,bench_dense_start_ns,4861
 tok_top,bench_ingest_gbytes_per_s,64
 tok_top,bench_latency_cycles,12
-tok_top,cell_area_um2,6410.88
+tok_top,cell_area_um2,6226.83
 tok_top,core_area_um2,74712.3
 tok_top,die_area_um2,75404
 tok_top,excepted_endpoints,4930
 tok_top,exceptions,20
-tok_top,hold_slack_ns,-0.03871
+tok_top,hold_slack_ns,-0.021251
 tok_top,max_delays_ns,5
 tok_top,multicycles,7
 tok_top,period_ns,1
-tok_top,power_mw,118.963
-tok_top,setup_slack_ns,-0.037816
-tok_top,synth_cells,32953
+tok_top,power_mw,117.983
+tok_top,setup_slack_ns,-0.038986
+tok_top,synth_cells,28321
 tok_top,timed_endpoints,39819
-tok_top,wire_length_um,379423
+tok_top,wire_length_um,373362

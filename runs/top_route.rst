@@ -222,3 +222,77 @@ against a ``TOP_TRUNK_DELAY`` of 70 ps) ahead of the tile trunk's root, with the
 load logic. It reached global route with no overflow, 14,385 hold buffers after the tree and 1,792 more at global route,
 and a setup WNS of -17 ps there. The machine it ran on was shut down during detailed routing, so it has no routed figures;
 top-route-l repeats it from the same files.
+
+top-route-l
+-----------
+
+The same files as top-route-k (commit 41553d2), from synthesis to GDS on a new machine, in 48 minutes on 8 cores; the
+tile was rebuilt first and came out equal to tile-route-b (SIGNOFF PASS, setup +12.2 ps, hold +11.7 ps). The trunk chain
+again took three buffers (82.6 ps at SS), hold repair added 14,385 buffers after the tree and 1,792 at global route, and
+detailed routing ended with no violation. The whole sign-off of this database is in ``runs/signoff.csv``.
+
+=====================================  ======================  ======================
+Figure (sign-off extraction)           make-signoff-a          top-route-l
+=====================================  ======================  ======================
+setup, func, SS                        -47.0 ps                -39.0 ps (24 endpoints)
+worst setup path                       s_axis_tlast[4] to      APB read, reg_addr to
+                                       row 4's s_ready         hold_rdata (1 ns bound)
+setup, shift, SS                       -18.3 ps                -39.0 ps (5 endpoints)
+hold, FF                               -16.1 ps (58)           -21.3 ps (378 endpoints)
+worst hold path                        scan_in[49]             s_axis_tkeep[16] to row 2's
+                                                               ingest skid_data
+port register skew (SS, FF)            88 ps at SS             53.8, 60.5 ps
+clock slew, TT                         95.9 ps                 103.1 ps (33 pins)
+slew, electrical                       3,541 pins, 1.66 ns     3 pins, 0.41 ns
+static drop VDD, VSS                   5.15%, 3.54%            5.07%, 3.53%
+=====================================  ======================  ======================
+
+Flat timing (``checks/timing/flat_timing.sh`` on sign-off's netlists and parasitics of both levels) fails at SS with
+setup -51.8 ps (341 endpoints, paths from the top into ``u_tile_2/u_skid``), hold -39.8 ps (484 endpoints) and at FF
+with hold -44.2 ps (1,074 endpoints, the ingest inputs); the tiles' flops now come 21.3 ps before the top's port
+registers at SS, against 71.1 ps in top-route-j.
+
+The descriptor slices' constant nets are gone from the electrical report; three buffers that placement repair added
+remain over the 320 ps limit. The SRAM clock buffers took the macro pins off the register leaves, and the worst clock
+slew is now on ``clknet_leaf_0_clk_west_root_clock_regs``: its BUFx24 at (10.3, 241.9) um serves 23 sinks from row 3
+to row 5 of the west strip, so the sinks at the far end see 90 um of wire (107 ps at SS). The port registers furthest
+from the mean are row 0's text registers in the east strip. Their leaves (``clkbuf_leaf_37_clk_east_root_clock_regs``
+at y = 55 um) hang on a branch buffer at y = 150 um and arrive 125 ps after it at SS, most of it in the 95 um wire
+between the two (read by a development script that walks the tree on the routed database).
+
+The drop map (``ir/VDD.voltage.csv`` of the sign-off run) shows two parts. The std cells at the north end of the west
+strip read 30 mV (4.3%), and those of the east strip 24 to 26 mV; the row 7 SRAM reads 35.5 mV, 10 mV below its
+neighbours, at its one current point. The current reaches both from the VDD bump at (137, 410) um along the M9
+straps at x = 143.2 and 154.0 um (3.6 and 2.4 mA on their first segments), so a 50 um bump array with VDD bumps on
+alternate rows of one column leaves up to 70 um of 2 um M9 between a load and its bump.
+
+eco-a
+-----
+
+A timing ECO on top-route-l's routed database, as a stage of its own (``make top-eco``, flow variant ``eco``, commit
+8362197): the flow's extraction read at both corners, each clock leaf whose sinks saw more than 50 ps at SS split by
+giving its far half a copy of the leaf buffer, then ``repair_design``, ``repair_timing`` for setup and hold,
+legalization with the unchanged cells locked, and routing. The first try routed only the changed nets and stopped in
+the second pass of detailed routing::
+
+  [ERROR DRT-1231] Pin row\[3\].u_desc_slice/m_data\[68\]$_DFF_P_/D does not have access point
+
+on a net that the ECO had not touched, so the second try destroyed every signal wire and routed again globally and in
+detail (1 h 20 min on 8 cores, no violation left). The flow's own report had read setup +5.4 ps and hold +5.0 ps
+before routing, with wire-load estimates on the new nets (EST-0027); after routing it read -79.1 and -32.2 ps.
+
+=====================================  ======================  ======================
+Figure (sign-off extraction)           top-route-l             eco-a
+=====================================  ======================  ======================
+setup, func, SS                        -39.0 ps (24)           -47.0 ps (55 endpoints)
+hold, FF                               -21.3 ps (378)          -33.3 ps (111 endpoints)
+port register skew, FF                 60.5 ps (86 over)       65.3 ps (169 over)
+clock slew, TT                         103.1 ps (33 pins)      115.9 ps (14 pins)
+hold buffers added                                             2,280
+=====================================  ======================  ======================
+
+The ECO lost on every figure. The re-route gave the whole top new wires, and the hold buffers were sized against
+wire-load estimates; the split copy of ``clkbuf_leaf_0_clk_west_root_clock_regs`` was placed at the centre of its
+sinks, which left the far sinks as far from a buffer as before. The stage was taken out again (commit d65a424), and
+the base database stands for sign-off. A clock fix belongs in the tree stage, where repair sees it, and a routed ECO
+here needs an incremental route that passes DRT-1231.
