@@ -91,9 +91,10 @@ export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 
 # Routed slews read up to 15% over the flow's estimate on the register bank's
-# buffers (run top-route-j: 0.33 to 0.37 ns against 0.32), so repair aims
-# at 80% of the limit.
-export SLEW_MARGIN = 20
+# buffers (run top-route-j: 0.33 to 0.37 ns against 0.32), and 28% over on
+# row 1's clamp enable net and a register decode net (run make-signoff-b:
+# 0.327 ns where repair aimed at 0.256), so repair aims at 70% of the limit.
+export SLEW_MARGIN = 30
 
 # setup ECO (flow/tok_top/eco.tcl), in ps
 export TOP_ECO_SETUP_MARGIN = 15
