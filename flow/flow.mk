@@ -20,7 +20,7 @@ TOP_FLOW = DESIGN_CONFIG=flow/tok_top/config.mk WORK_HOME=build/tok_top FLOW_VAR
 TOP_RESULTS = build/tok_top/results/asap7/tok_top/base
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco bumps bumps-check check-floorplan
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-picture bumps bumps-check check-floorplan
 
 # Layout picture of a stage: $(call picture,ODB,PNG,LEFS)
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
@@ -29,6 +29,13 @@ define picture
 	PICTURE_ODB=$(1) PICTURE_DEF=$(basename $(2)).def openroad -exit -no_splash -no_init flow/common/picture.tcl
 	klayout -zz -r flow/common/picture.py -rd design=$(basename $(2)).def -rd lefs="$(CELL_LEFS) $(3)" \
 		-rd png=$(2) -rd width=1600 -rd height=1000
+endef
+
+# Plan picture of the top for the README: $(call plan_picture,ODB,PNG)
+define plan_picture
+	mkdir -p $(dir $(2))
+	PICTURE_ODB=$(1) PICTURE_SHAPES=$(basename $(2)).shapes openroad -exit -no_splash -no_init -threads 2 flow/common/picture.tcl
+	klayout -zz -r flow/common/picture.py -rd shapes=$(basename $(2)).shapes -rd png=$(2) -rd width=360
 endef
 
 # tile
@@ -71,7 +78,7 @@ top-floorplan: top-synth tile-views
 top-place: top-floorplan
 	$(ORFS) $(TOP_FLOW) place
 	$(ORFS) $(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=3_place_timing run
-	$(call picture,$(TOP_RESULTS)/3_place.odb,build/tok_top/tok_top_place.png,$(PLATFORM_LEF)/fakeregfile_64x64.lef $(TILE_RESULTS)/tok_tile.lef)
+	$(call plan_picture,$(TOP_RESULTS)/3_place.odb,build/tok_top/tok_top_place.png)
 
 top-cts: top-place
 	$(ORFS) $(TOP_FLOW) cts
@@ -81,7 +88,7 @@ top-route: top-cts
 
 top-final: top-route
 	$(ORFS) $(TOP_FLOW) finish
-	$(call picture,$(TOP_RESULTS)/6_final.odb,build/tok_top/tok_top_final.png,$(PLATFORM_LEF)/fakeregfile_64x64.lef $(TILE_RESULTS)/tok_tile.lef)
+	$(call plan_picture,$(TOP_RESULTS)/6_final.odb,build/tok_top/tok_top_final.png)
 
 # Setup ECO on the routed top, as variant eco: threshold swaps on the paths
 # within the margin, then the stock final report and GDS.
@@ -98,7 +105,15 @@ top-eco: top-final
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_ECO_RESULTS)/
 	$(ORFS) $(TOP_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/tok_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(ORFS) $(TOP_ECO_FLOW) do-6_report do-gds
-	$(call picture,$(TOP_ECO_RESULTS)/6_final.odb,build/tok_top/tok_top_final.png,$(PLATFORM_LEF)/fakeregfile_64x64.lef $(TILE_RESULTS)/tok_tile.lef)
+	$(call plan_picture,$(TOP_ECO_RESULTS)/6_final.odb,build/tok_top/tok_top_final.png)
+
+# The top's picture again from a routed database, of this or any other run,
+# without running the flow.
+PICTURE_ODB ?= $(TOP_ECO_RESULTS)/6_final.odb
+PICTURE_PNG ?= build/tok_top/tok_top_final.png
+
+top-picture:
+	$(call plan_picture,$(PICTURE_ODB),$(PICTURE_PNG))
 
 # Bump feed points for the drop analysis, from the top's grid.
 bumps:
