@@ -106,10 +106,20 @@ handoff:
 		HANDOFF_LEVEL=tok_$$level HANDOFF_LEFS="$(KIT_LEFS)" HANDOFF_OUT=$(HANDOFF) \
 			$(HANDOFF_OPENROAD) flow/handoff/read_lef.tcl > $(HANDOFF_LOGS)/read_lef_$$level.log 2>&1 \
 			|| echo read_lef_$$level >> $(HANDOFF_FAILED); \
-		HANDOFF_LEVEL=tok_$$level HANDOFF_ODB=$$odb HANDOFF_UPF=$(HANDOFF)/upf/tok_$$level.upf \
+		HANDOFF_LEVEL=tok_$$level HANDOFF_ODB=$$odb \
 			$(HANDOFF_OPENROAD) flow/handoff/read_database.tcl > $(HANDOFF_LOGS)/read_database_$$level.log 2>&1 \
 			|| echo read_database_$$level >> $(HANDOFF_FAILED); \
 	done
+
+# UPF against the final databases. OpenROAD's read_upf is not used: it takes
+# only part of UPF 2.1 and stops at upf_version, before the supply network and
+# power states, so flow/handoff/read_upf.tcl reads the files itself.
+	HANDOFF_LEVEL=tok_tile HANDOFF_ODB=$(TILE_RESULTS)/6_final.odb HANDOFF_UPF=$(HANDOFF)/upf/tok_tile.upf \
+		$(HANDOFF_OPENROAD) flow/handoff/read_upf.tcl > $(HANDOFF_LOGS)/read_upf_tile.log 2>&1 \
+		|| echo read_upf_tile >> $(HANDOFF_FAILED)
+	HANDOFF_LEVEL=tok_top HANDOFF_ODB=$(TOP_ECO_RESULTS)/6_final.odb HANDOFF_UPF=$(HANDOFF)/upf/tok_top.upf \
+		HANDOFF_UPF_MASTER=tok_tile $(HANDOFF_OPENROAD) flow/handoff/read_upf.tcl > $(HANDOFF_LOGS)/read_upf_top.log 2>&1 \
+		|| echo read_upf_top >> $(HANDOFF_FAILED)
 	for level in tile top; do \
 		for mode in func shift; do \
 			HANDOFF_LEVEL=tok_$$level HANDOFF_MODE=$$mode HANDOFF_OUT=$(HANDOFF) $(HANDOFF_STA) flow/handoff/read_sdc.tcl \
@@ -133,7 +143,7 @@ handoff:
 		|| echo compare >> $(HANDOFF_FAILED)
 
 # log and manifest
-	for log in read_gds $(foreach level,tile top,read_lef_$(level) read_database_$(level) \
+	for log in read_gds $(foreach level,tile top,read_lef_$(level) read_database_$(level) read_upf_$(level) \
 			read_sdc_$(level)_func read_sdc_$(level)_shift) $(foreach level,tile top,$(foreach corner,SS TT FF, \
 			routed_$(level)_$(corner) view_$(level)_$(corner))) compare; do \
 		echo "== $$log"; cat $(HANDOFF_LOGS)/$$log.log; echo; \
@@ -143,3 +153,4 @@ handoff:
 		|| echo manifest >> $(HANDOFF_FAILED)
 	test ! -s $(HANDOFF_FAILED) || { echo "handoff FAIL:" `cat $(HANDOFF_FAILED)`; exit 1; }
 	@echo "handoff PASS: $(HANDOFF)/MANIFEST.tsv"
+

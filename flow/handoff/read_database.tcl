@@ -1,4 +1,4 @@
-# Read-back of a level's final database and of its power intent
+# Read-back of a level's final database
 
 source flow/handoff/common.tcl
 set level $::env(HANDOFF_LEVEL)
@@ -12,25 +12,6 @@ if {[check "read_db $::env(HANDOFF_ODB)" {read_db $::env(HANDOFF_ODB)}]} {
     if {[$block getName] ne $level} {
       error "its block is [$block getName]"
     }
-  }
-
-  set upf $::env(HANDOFF_UPF)
-  if {[check "read_upf -file $upf" {read_upf -file $upf}]} {
-    foreach domain [$block getPowerDomains] {
-      puts "  NOTE  power domain [$domain getName]: [$domain getElements]"
-    }
-  } else {
-    # The reader takes only part of UPF 2.1, so name the commands it lacks.
-    set file [open $upf]
-    set missing {}
-    foreach line [split [read $file] "\n"] {
-      if {[regexp {^\s*([a-z_]+)\s} $line -> command] && [info commands ::$command] eq ""
-          && $command ni {for set if foreach}} {
-        dict incr missing $command
-      }
-    }
-    close $file
-    puts "  NOTE  commands of $upf that this read_upf lacks: [dict keys $missing]"
   }
 }
 
