@@ -43,7 +43,7 @@ HANDOFF_INPUTS = $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds $(TILE_
 	$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds \
 	$(sort $(foreach corner,SS TT FF,$(call tile_spef,$(corner)) $(call top_spef,$(corner))))
 
-.PHONY: handoff
+.PHONY: handoff handoff-upf-cases
 
 # Every step runs and logs to $(HANDOFF_LOGS). A step that fails is listed in
 # $(HANDOFF_FAILED), and the target fails at the end if any did.
@@ -154,3 +154,14 @@ handoff:
 	test ! -s $(HANDOFF_FAILED) || { echo "handoff FAIL:" `cat $(HANDOFF_FAILED)`; exit 1; }
 	@echo "handoff PASS: $(HANDOFF)/MANIFEST.tsv"
 
+# The UPF read-back on spoilt copies of the UPF (tests/cases), each of which must
+# fail with its own message: a misspelt option in the tile's stops the read, and
+# wrong tile instance names in the top's are found in the database.
+handoff-upf-cases:
+	mkdir -p $(HANDOFF_LOGS)
+	! HANDOFF_LEVEL=tok_tile HANDOFF_ODB=$(TILE_RESULTS)/6_final.odb HANDOFF_UPF=tests/cases/tok_tile_bad_option.upf \
+		$(HANDOFF_OPENROAD) flow/handoff/read_upf.tcl > $(HANDOFF_LOGS)/tok_tile_bad_option.log 2>&1
+	grep "FAIL .*unknown option -primary_ground_nett" $(HANDOFF_LOGS)/tok_tile_bad_option.log
+	! HANDOFF_LEVEL=tok_top HANDOFF_ODB=$(TOP_ECO_RESULTS)/6_final.odb HANDOFF_UPF=tests/cases/tok_top_bad_element.upf \
+		HANDOFF_UPF_MASTER=tok_tile $(HANDOFF_OPENROAD) flow/handoff/read_upf.tcl > $(HANDOFF_LOGS)/tok_top_bad_element.log 2>&1
+	grep "FAIL  PD_TOK elements: 0 of 8" $(HANDOFF_LOGS)/tok_top_bad_element.log
