@@ -41,3 +41,66 @@ top     FF     m_desc_valid      382.5            370.0          12.5 ps
 Hold timed on a view is therefore optimistic by up to 20.1 ps at FF for the tile, which is why flat timing of both
 netlists, not the top's sign-off on the tile's view, is the reference across the tile edge (in run eco-b the top's
 sign-off passed setup where flat timing read -38.5 ps).
+
+handoff-b
+---------
+
+The UPF is now read by our own reader, ``flow/handoff/read_upf.tcl``, in place of OpenROAD's ``read_upf``. It reads
+each file in a safe Tcl interpreter that knows the UPF 2.1 commands of our two files and nothing else, so an unknown
+command, an unknown or missing option, a name declared twice and a reference to an undeclared domain, net, port or
+state all stop the read. It then loads the level's final database and checks what the files claim against it:
+
+- the design top is the database's block
+- every supply port is a supply pin of the block, on the net that ``connect_supply_net`` names
+- every supply net is a special net, and every cell of a domain has its power and ground pins on the domain's
+  primary nets (the tiles of ``PD_TOK`` on VDD_TOK, the rest of the top on VDD)
+- every element of a domain is an instance of ``tok_tile``
+- the power state table uses every state of every supply
+- each isolation signal exists and drives AND2 gates, and every output of the isolated tile reaches exactly one AND2
+  gate, through buffers only, whose other input comes from that signal and whose supplies are the strategy's
+
+It does not check ``-location`` (the gates are the top's own cells, since a tile is a macro), the supply voltages
+of the port states, or the order in which the sequencer closes the clamps and drops VDD_TOK. The four-state
+simulation covers the last of these.
+
+``make handoff`` ran again at commit 2ef14f0 on the make-signoff-b databases and sign-off's SPEF, at 2 threads.
+Every other step passes with the figures of handoff-a, and the target now fails on ``read_upf_top`` alone. The
+tile's UPF passes, and the top's fails on all eight isolation strategies::
+
+  PASS  PD_TOP cells on VDD and VSS: 141379 of 141379
+  PASS  PD_TOK cells on VDD_TOK and VSS: 8 of 8
+  PASS  tok_states covers the states of VDD_TOK (ON OFF): 2 of 2
+  PASS  iso_tile_0: isolation signal tile_open[0] drives 334 cells, 334 of them AND2
+        u_tile_0/scan_out[0] reaches row[0].u_scan_clamp/bit_gate[0].u_and, enabled by test_mode
+        u_tile_0/scan_out[1] reaches row[0].u_scan_clamp/bit_gate[1].u_and, enabled by test_mode
+        u_tile_0/scan_out[2] reaches row[0].u_scan_clamp/bit_gate[2].u_and, enabled by test_mode
+        and 3 more
+  FAIL  iso_tile_0: outputs of u_tile_0 each clamped by one AND2 on tile_open[0], VDD and VSS: 334 of 340
+
+Each tile's six scan outputs are clamped by ``u_scan_clamp``, which ``test_mode`` enables, while the strategy names
+``tile_open[i]`` for every output of the tile. The outputs are still held at 0 whenever the tile is closed, because
+``tile_open`` is high in test mode, but a power-aware tool will find six isolation gates a tile on a signal that the
+UPF does not name. The UPF and the design are left as they are until one of them is changed to match the other.
+
+====================  ==========================================  ==========================================
+Level                 handoff-a (OpenROAD ``read_upf``)           handoff-b (``read_upf.tcl``)
+====================  ==========================================  ==========================================
+tok_tile              stops at ``upf_version``                    PASS, 49092 of 49092 cells on VDD and VSS
+tok_top               stops at ``upf_version``                    FAIL, 334 of 340 outputs a tile clamped as stated
+====================  ==========================================  ==========================================
+
+``make handoff-upf-cases`` runs the reader on two spoilt copies in ``tests/cases`` and passes only when each fails
+with its own message. In the tile's copy one option is misspelt, and the read stops there::
+
+  FAIL  tests/cases/tok_tile_bad_option.upf:12: set_domain_supply_net: unknown option -primary_ground_nett
+  FAIL  read tests/cases/tok_tile_bad_option.upf: 12 commands, 1 refused
+  FAIL  database checks not run on a UPF that did not read
+
+In the top's copy the tiles are named ``tile_0`` to ``tile_7``. The file reads, and the database finds no such
+instances::
+
+        PD_TOK: no instance tile_0
+  FAIL  PD_TOK elements: 0 of 8 are instances of tok_tile
+  FAIL  PD_TOP cells on VDD and VSS: 141379 of 141387
+  FAIL  PD_TOK cells on VDD_TOK and VSS: 0 of 0
+  FAIL  iso_tile_0: no instance tile_0

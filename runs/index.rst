@@ -422,6 +422,16 @@ the placed database.
      -
      - largest view difference 37.9 ps (tile SS)
      - ``handoff.rst``
+   * - handoff-b
+     - both
+     - hand-off views from make-signoff-b, UPF read by read_upf.tcl (FAIL: top isolation, 334 of 340 outputs a tile)
+     -
+     -
+     -
+     -
+     -
+     - largest view difference 37.9 ps (tile SS)
+     - ``handoff.rst``
    * - top-cts-d
      - tok_top
      - tree stage (registers by row band; port registers -7 to +16 ps)
