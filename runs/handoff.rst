@@ -80,13 +80,23 @@ tile's UPF passes, and the top's fails on all eight isolation strategies::
 Each tile's six scan outputs are clamped by ``u_scan_clamp``, which ``test_mode`` enables, while the strategy names
 ``tile_open[i]`` for every output of the tile. The outputs are still held at 0 whenever the tile is closed, because
 ``tile_open`` is high in test mode, but a power-aware tool will find six isolation gates a tile on a signal that the
-UPF does not name. The UPF and the design are left as they are until one of them is changed to match the other.
+UPF does not name. The UPF was wrong, not the design: the scan clamp is built as the interface specifies. So
+``iso_tile_i`` now leaves out the six scan outputs (``-exclude_elements``) and a strategy of their own,
+``iso_scan_i``, names ``test_mode`` as their isolation signal, and the reader takes a port of a domain element as an
+element. On the same make-signoff-b database the top's UPF then passes, with every strategy at 334 of 334 outputs and
+six of six scan outputs a tile::
+
+  PASS  iso_tile_0: outputs of u_tile_0 each clamped by one AND2 on tile_open[0], VDD and VSS: 334 of 334
+  PASS  iso_scan_0: isolation signal test_mode drives 123 cells, 48 of them AND2
+  PASS  iso_scan_0: outputs of u_tile_0/scan_out[0] each clamped by one AND2 on test_mode, VDD and VSS: 1 of 1
+  read_upf tok_top: PASS
 
 ====================  ==========================================  ==========================================
 Level                 handoff-a (OpenROAD ``read_upf``)           handoff-b (``read_upf.tcl``)
 ====================  ==========================================  ==========================================
 tok_tile              stops at ``upf_version``                    PASS, 49092 of 49092 cells on VDD and VSS
-tok_top               stops at ``upf_version``                    FAIL, 334 of 340 outputs a tile clamped as stated
+tok_top               stops at ``upf_version``                    FAIL, 334 of 340 outputs a tile clamped as stated;
+                                                                  PASS once the scan clamp has its own strategy
 ====================  ==========================================  ==========================================
 
 ``make handoff-upf-cases`` runs the reader on two spoilt copies in ``tests/cases`` and passes only when each fails

@@ -34,13 +34,19 @@ add_pst_state tiles_off -pst tok_states -state {ON OFF GND}
 
 # isolation
 # The clamps are in the RTL (tok_clamp, one AND2 a bit on the always-on side),
-# so the strategy only describes them: every tile output is held at 0 while the
-# row's clamp enable tile_open (row[i].live, or test_mode) is low. No cell is
+# so the strategies only describe them: every tile output is held at 0 while the
+# row's clamp enable tile_open (row[i].live, or test_mode) is low. The six scan
+# outputs have a clamp of their own that only test_mode opens. No cell is
 # inserted.
 for {set i 0} {$i < 8} {incr i} {
-  set_isolation iso_tile_$i -domain PD_TOK -elements [list u_tile_$i] -applies_to outputs \
-    -clamp_value 0 -isolation_power_net VDD -isolation_ground_net VSS \
+  set scan_outputs [list u_tile_$i/scan_out\[0\] u_tile_$i/scan_out\[1\] u_tile_$i/scan_out\[2\] \
+    u_tile_$i/scan_out\[3\] u_tile_$i/scan_out\[4\] u_tile_$i/scan_out\[5\]]
+  set_isolation iso_tile_$i -domain PD_TOK -elements [list u_tile_$i] -exclude_elements $scan_outputs \
+    -applies_to outputs -clamp_value 0 -isolation_power_net VDD -isolation_ground_net VSS \
     -isolation_signal tile_open\[$i\] -isolation_sense low -location parent
+  set_isolation iso_scan_$i -domain PD_TOK -elements $scan_outputs -applies_to outputs \
+    -clamp_value 0 -isolation_power_net VDD -isolation_ground_net VSS \
+    -isolation_signal test_mode -isolation_sense low -location parent
 }
 
 # No level shifters: both supplies are at the same voltage. No retention: a tile

@@ -239,16 +239,23 @@ namespace eval upf {
     variable domains
     variable nets
     variable strategies
-    set spec {-domain value -elements value -applies_to value -clamp_value value -isolation_power_net value
-      -isolation_ground_net value -isolation_signal value -isolation_sense value -location value}
+    set spec {-domain value -elements value -exclude_elements value -applies_to value -clamp_value value
+      -isolation_power_net value -isolation_ground_net value -isolation_signal value -isolation_sense value
+      -location value}
     set found [options set_isolation $args $spec {-domain -isolation_signal -isolation_power_net
       -isolation_ground_net}]
     set name [dict get $found name]
     new "isolation strategy" $strategies $name
     set domain [dict get $found -domain]
     known "power domain" $domains $domain
-    foreach element [dict get $found -elements] {
-      if {$element ni [dict get $domains $domain elements]} {
+    # An element is a domain element or one port of it.
+    set listed [dict get $found -elements]
+    if {[dict exists $found -exclude_elements]} {
+      lappend listed {*}[dict get $found -exclude_elements]
+    }
+    foreach element $listed {
+      regexp {^([^/]+)} $element -> instance
+      if {$instance ni [dict get $domains $domain elements]} {
         error "set_isolation: $element is not an element of $domain"
       }
     }
@@ -532,21 +539,23 @@ dict for {name strategy} $upf::strategies {
   }
   result [expr {$gates > 0}] "$name: isolation signal $signal drives $loads cells, $gates of them $pattern"
 
+  set excluded [expr {[dict exists $strategy -exclude_elements] ? [dict get $strategy -exclude_elements] : {}}]
   foreach element [dict get $strategy -elements] {
-    set inst [$block findInst [db_name $element]]
+    regexp {^([^/]+)/?(.*)$} $element -> instance port
+    set inst [$block findInst [db_name $instance]]
     if {$inst eq "NULL"} {
-      result 0 "$name: no instance $element"
+      result 0 "$name: no instance $instance"
       continue
     }
     set total 0
     set good 0
     set misses {}
     foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal]} {
+      set pin "$instance/[[$iterm getMTerm] getName]"
+      if {![$iterm isOutputSignal] || $pin in $excluded || ($port ne "" && $pin ne $element)} {
         continue
       }
       incr total
-      set pin "$element/[[$iterm getMTerm] getName]"
       set net [$iterm getNet]
       set reached [expr {$net eq "NULL" ? {} : [sinks $net]}]
       if {[llength $reached] != 1 || [string match "port *" [lindex $reached 0]]} {
