@@ -6,7 +6,9 @@
 # each end of a column is close to the die's south and north edges. Over the
 # tile column the bumps alternate VDD_TOK and VSS, elsewhere VDD and VSS, as a
 # checkerboard. A bump lands on a 16 um pad, so it feeds every M9 strap of its
-# net under the pad, at three points a strap.
+# net under the pad, at three points a strap. Over the east strip the pad
+# covers two 3.9 um VSS straps and one VDD strap, and over the west strip one
+# of each, since the strips' M9 straps stand 4.9 um apart.
 read_db $::env(BUMPS_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

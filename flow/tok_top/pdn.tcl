@@ -63,11 +63,20 @@ set_voltage_domain -name TOK -region TOK_COLUMN -power VDD_TOK -ground VSS -seco
 
 # strips and mesh
 # The M7 pairs repeat every 10.8 um and stand 2.7 and 8.1 um off the column's
-# west edge, on the column's own lattice. M9 takes 1.7 um VDD and VSS straps in
-# turn every 2.7 um on the same lattice. pdngen drops the M9 strap that would
-# come within 1 um of the column, so no strap is cut lengthwise at its edges.
+# west edge, on the column's own lattice.
 set pitch 10.8
 set mesh_offset [expr {fmod(double($left - [$core xMin]) / $dbu - 8.1, $pitch)}]
+
+# Each SRAM draws about 10 mA at its west pins, and the east strip's bumps of
+# one net stand 100 um apart, so that current runs up to 50 um north or south
+# on M9. M9 therefore takes 3.9 um straps with the 1 um spacing that wide M9
+# needs, which fits three of each net in the 30 um east strip. pdngen drops a
+# strap within 1 um of the column, so the first one east of it starts 1.5 um
+# away. VDD leads, so the pads over the SRAMs cover two VSS straps and one VDD.
+set m9_width 3.9
+set m9_pitch [expr {2 * ($m9_width + 1.0)}]
+set m9_first [expr {double($right - [$core xMin]) / $dbu + 1.5 + $m9_width / 2}]
+set m9_offset [expr {fmod($m9_first, $m9_pitch)}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
@@ -76,7 +85,7 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch $pitch -offset $mesh_offset -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M9 -width 1.7 -spacing 1.0 -pitch 5.4 -offset $mesh_offset -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing 1.0 -pitch $m9_pitch -offset $m9_offset -nets {VDD VSS}
 
 # M8 in the strips
 # The column's VDD and VSS straps run on through both strips. Each strip adds a
