@@ -442,3 +442,13 @@ the placed database.
      -
      - 24 of 24 runs
      - ``make_signoff.rst``
+   * - top-ir-e
+     - tok_top
+     - signoff power and ir alone on make-signoff-b's eco database with the strips' M9 rebuilt (VDD 1.81%, VSS 1.93%, VDD_TOK 0.85%)
+     -
+     -
+     -
+     -
+     -
+     - 119.9 mW
+     - ``top_ir.rst``

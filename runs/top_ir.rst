@@ -85,23 +85,42 @@ Sign-off
 --------
 
 Run top-ir-e is sign-off's own power and ir checks (``signoff run signoff/tok_top.toml -D variant=eco --only power,ir``)
-on make-signoff-b's routed eco database with the grid rebuilt from the committed script (commit 8ca312c). It is not a
-full rebuild: placement and routing are make-signoff-b's, which the grid change does not touch, since M9 carries no
-signals.
+on make-signoff-b's routed eco database with the grid rebuilt from the committed script (commit 8ca312c), and with
+make-signoff-b's tile results and tile sign-off report, from which each tile counts its own 4.097 mW. It is not a full
+rebuild. Placement and routing are make-signoff-b's, which the grid change does not touch, since M9 carries no
+signals. Power is unchanged at 119.9 mW::
 
-========  ========================  ========================  ====================
-Net       make-signoff-b            top-ir-e                  Limit
-========  ========================  ========================  ====================
-VDD       2.09% (14.6 mV, row 3)    pending                   2.0%
-VSS       2.25% (15.8 mV, row 7)    pending                   2.0%
-VDD_TOK   0.85%                     pending                   2.0%
-========  ========================  ========================  ====================
+  Net              : VDD
+  Worstcase IR drop: 1.27e-02 V
+  Percentage drop  : 1.81 %
+
+  Net              : VSS
+  Total power      : 1.20e-01 W
+  Worstcase IR drop: 1.35e-02 V
+  Percentage drop  : 1.93 %
+
+========  ==========================  ==========================  =======
+Net       make-signoff-b              top-ir-e                    Limit
+========  ==========================  ==========================  =======
+VDD       2.09% (14.6 mV, row 3)      1.81% (12.7 mV, row 0)      2.0%
+VSS       2.25% (15.8 mV, row 7)      1.93% (13.5 mV, row 7)      2.0%
+VDD_TOK   0.85%                       0.85%                       2.0%
+========  ==========================  ==========================  =======
+
+The worst points are the SRAMs of row 0 on VDD and row 7 on VSS, as the screen showed. The ir check still reports a
+failure, but only of the open row for it, under which nothing fails now::
+
+  fail pending/*: nothing fails under the pending row tok_top:ir: remove the row
+
+A first attempt at this run had no tile sign-off report in the build, so the tiles counted 0 W. VSS then read 1.88%
+and VDD_TOK 0%, and we do not count it.
 
 Not checked
 -----------
 
 The full rebuild (``make top-eco``) with the new grid has not been run, so routing closure, sign-off's drc on the
-3.9 um M9 straps and their M8 to M9 via arrays, and the drop on a fresh placement are still open. ``make bumps-check``
+3.9 um M9 straps and their M8 to M9 via arrays, and the drop on a fresh placement are still open. VSS has 0.5 mV of
+margin, so a placement that moves strip current north of row 7's SRAM could take it back over. ``make bumps-check``
 was not run as a make target, because this build has no floorplan of its own. Instead ``bumps.tcl`` was run on
 make-signoff-b's floorplan database with the grid rebuilt by the committed script, and its output equals the committed
 file.
