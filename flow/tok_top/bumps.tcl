@@ -6,9 +6,9 @@
 # each end of a column is close to the die's south and north edges. Over the
 # tile column the bumps alternate VDD_TOK and VSS, elsewhere VDD and VSS, as a
 # checkerboard. A bump lands on a 16 um pad, so it feeds every M9 strap of its
-# net under the pad, at three points a strap. Over the east strip the pad
-# covers two 3.9 um VSS straps and one VDD strap, and over the west strip one
-# of each, since the strips' M9 straps stand 4.9 um apart.
+# net under the pad, at three points a strap. The strips' M9 straps are 2.0 um
+# wide and 1.0 um apart, so a pad over the east strip covers three VSS straps
+# and two VDD, and one over the west strip two VDD straps and one VSS.
 read_db $::env(BUMPS_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -67,16 +67,24 @@ set_voltage_domain -name TOK -region TOK_COLUMN -power VDD_TOK -ground VSS -seco
 set pitch 10.8
 set mesh_offset [expr {fmod(double($left - [$core xMin]) / $dbu - 8.1, $pitch)}]
 
-# Each SRAM draws about 10 mA at its west pins, and the east strip's bumps of
-# one net stand 100 um apart, so that current runs up to 50 um north or south
-# on M9. M9 therefore takes 3.9 um straps with the 1 um spacing that wide M9
-# needs, which fits three of each net in the 30 um east strip. pdngen drops a
-# strap within 1 um of the column, so the first one east of it starts 1.5 um
-# away. VDD leads, so the pads over the SRAMs cover two VSS straps and one VDD.
-set m9_width 3.9
+# M9 in the strips
+# Each SRAM draws about 10 mA at its west pins, and the east strip has a bump of
+# each net only every 100 um, so that current runs up to 50 um along the strip.
+# M9 is packed at its rule limits (2.0 um at most by M9.W.5, 1.0 um apart by
+# M9.S.8), which fits nine straps in the 30 um east strip, five of them VSS. They
+# are counted back from the core edge, since pdngen drops a strap that runs past
+# it, so the pad over each east site covers three VSS straps and two VDD.
+set m9_width 2.0
 set m9_pitch [expr {2 * ($m9_width + 1.0)}]
-set m9_first [expr {double($right - [$core xMin]) / $dbu + 1.5 + $m9_width / 2}]
-set m9_offset [expr {fmod($m9_first, $m9_pitch)}]
+set m9_last [expr {double([$core xMax] - [$core xMin]) / $dbu - 0.1 - $m9_width / 2}]
+set m9_offset [expr {fmod($m9_last - $m9_pitch / 2, $m9_pitch)}]
+
+# extra VSS on M7
+# Three VSS straps join the mesh in the east strip, halfway between its pairs
+# and west of the SRAM halo, to help the strip's north end, where row 7's SRAM
+# is fed from the VSS bump 46 um south of it. M7 straps stay at 0.544 um, the
+# widest entry of the width table below the 0.64 um of M7.W.2.
+set east_m7 [expr {double($right - [$core xMin]) / $dbu + 6.208}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
@@ -85,14 +93,21 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch $pitch -offset $mesh_offset -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 5.4 -offset $east_m7 -number_of_straps 3 -nets VSS
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing 1.0 -pitch $m9_pitch -offset $m9_offset -nets {VDD VSS}
 
 # M8 in the strips
 # The column's VDD and VSS straps run on through both strips. Each strip adds a
-# 1.7 um VDD strap where VDD_TOK lies over the column, 2 um from the VSS strap
-# below it, since pdngen drops straps of different grids that come closer.
+# 1.7 um strap where VDD_TOK lies over the column, 2 um from the VSS strap below
+# it, since pdngen drops straps of different grids that come closer. Every third
+# one is VSS and the others VDD, because without them VSS has less M8 than VDD
+# for its vias down from M9 (2.0 um against 2.66 um in each 10.8 um).
+# No M8 strap is wider than the 2.0 um of M8.W.5.
 set slot [expr {fmod(double($bottom - [$core yMin]) / $dbu, $pitch)}]
-add_pdn_stripe -grid top -layer M8 -width 1.7 -pitch $pitch -offset [expr {fmod($slot + 11.16, $pitch)}] -nets VDD
+set m8_first [expr {fmod($slot + 11.16, $pitch)}]
+add_pdn_stripe -grid top -layer M8 -width 1.7 -pitch [expr {3 * $pitch}] -offset $m8_first -nets VSS
+add_pdn_stripe -grid top -layer M8 -width 1.7 -pitch [expr {3 * $pitch}] -offset [expr {$m8_first + $pitch}] -nets VDD
+add_pdn_stripe -grid top -layer M8 -width 1.7 -pitch [expr {3 * $pitch}] -offset [expr {$m8_first + 2 * $pitch}] -nets VDD
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -125,12 +140,14 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # text SRAMs
 # An SRAM's whole current enters at its M4 pins, more than the strip's 0.12 um
-# M5 straps carry from one spot, so each SRAM gets its own M5 and M7 straps. Its M6 stays
-# the strip's, because the east pins beside the SRAMs are routed over them on M6.
+# M5 straps carry from one spot, so each SRAM gets its own M5 and M7 straps. Its
+# M6 stays the strip's, because the east pins beside the SRAMs are routed over
+# them on M6. M7 over the SRAM is at its densest 0.544 um pattern, VSS first,
+# which gives each SRAM four VSS straps and three VDD.
 define_pdn_grid -name sram -macro -cells [lsearch -all -inline -glob [dict keys $blocks] fakeregfile*] \
   -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.408 -spacing 0.492 -pitch 1.8 -offset 0.45 -nets {VDD VSS}
-add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 1.616 -pitch 4.32 -offset 1.0 -nets {VDD VSS}
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 1.0 -nets {VSS VDD}
 
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
