@@ -444,7 +444,17 @@ the placed database.
      - ``make_signoff.rst``
    * - top-ir-e
      - tok_top
-     - signoff power and ir alone on make-signoff-b's eco database with the strips' M9 rebuilt (VDD 1.81%, VSS 1.93%, VDD_TOK 0.85%)
+     - signoff power and ir alone on make-signoff-b's eco database with the strips' M9 rebuilt as 3.9 um straps (VDD 1.81%, VSS 1.93%, VDD_TOK 0.85%), withdrawn because M9.W.5 allows 2.0 um
+     -
+     -
+     -
+     -
+     -
+     - 119.9 mW
+     - ``top_ir.rst``
+   * - top-ir-p
+     - tok_top
+     - signoff power and ir alone on make-signoff-b's eco database with the grid rebuilt within the M8 and M9 width rules (VDD 1.81%, VSS 1.80%, VDD_TOK 0.85%)
      -
      -
      -
