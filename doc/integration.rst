@@ -35,7 +35,8 @@ SPEF       ``spef/tok_top_SS.spef`` and ``_TT``,       Sign-off's own extraction
            ``_FF``, and the same for ``tok_tile``      corner.
 SDC        ``sdc/tok_top.func.sdc``, ``.shift.sdc``,   The constraints that sign-off reads, by mode.
            and the same for ``tok_tile``
-UPF        ``upf/tok_top.upf``, ``upf/tok_tile.upf``   PD_TOP and PD_TOK, UPF 2.1.
+UPF        ``upf/tok_top.upf``, ``upf/tok_tile.upf``   PD_TOP and PD_TOK, their supply states and the isolation
+                                                       strategies iso_tile_i and iso_scan_i, UPF 2.1.
 =========  ==========================================  ===============================================================
 
 The timing views carry the clocks alone, from ``constraints/tok_top.views.sdc`` and ``constraints/tok_tile.views.sdc``.
@@ -49,8 +50,22 @@ its earliest clock-to-output is later than the routed level's. Hold timed on a v
 difference, and the flat timing of both netlists (``checks/timing``) is what holds it. The views also list the supply
 ports as plain input pins with no ``pg_pin`` group.
 
-Note that OpenROAD's ``read_upf`` takes only part of UPF 2.1. It stops at ``upf_version`` and has no supply port,
-supply net or power state commands, so the UPF read-back fails there and ``make handoff`` fails with it.
+The UPF files are read back by the project's own reader, ``flow/handoff/read_upf.tcl``. OpenROAD's ``read_upf`` is
+not used, because it takes only part of UPF 2.1. It stops at ``upf_version`` and has none of the supply port, supply
+net and power state commands that both files use (run handoff-a). The reader knows the UPF 2.1 commands of the two
+files and nothing else, so an unknown command or option, a name declared twice or a reference to anything undeclared
+stops the read. It then checks each file against the level's final database:
+
+- the design top is the database's block, and every supply port is a supply pin on the net that the file connects
+- every cell of a domain has its power and ground pins on the domain's primary nets
+- every element of PD_TOK is an instance of tok_tile
+- the power state table uses every state of every supply
+- every output that a strategy isolates reaches exactly one AND2, through buffers only, whose other input comes from
+  the strategy's isolation signal and whose supplies are the strategy's
+
+It does not check ``-location``, the voltages of the port states or the order of the power-down, which the four-state
+power-cycle simulation covers. Both levels pass on make-signoff-b's databases (run handoff-b), and
+``make handoff-upf-cases`` checks that the reader refuses a misspelt option and wrong tile names.
 
 Pins
 ----
@@ -152,52 +167,80 @@ PD_TOK  u_tile_0 to u_tile_7           VDD_TOK, VSS  off while tok_pwr_req is lo
 
 VDD and VDD_TOK are at the same voltage, so there are no level shifters. No state is retained, and the regulator
 switches VDD_TOK off chip, so the block has no switch cells. The clamps are in the RTL (tok_clamp, one AND2 a bit on
-the always-on side) and hold every tile output at 0 while the row's clamp enable is low. The UPF names them as the
-isolation of PD_TOK, so no tool inserts further isolation.
+the always-on side, supplied from VDD and VSS) and hold every tile output at 0 while its clamp enable is low. The UPF
+names them as the isolation of PD_TOK, on the parent side with clamp value 0, so no tool inserts further isolation.
+Each tile's outputs have two clamp enables, so each tile has two strategies:
+
+============  ==============================================  ====================================================
+Strategy      Outputs of u_tile_i                             Isolation signal, low to clamp
+============  ==============================================  ====================================================
+iso_tile_i    all but the six scan outputs (334)              ``tile_open[i]``, the row's clamp enable, which is
+                                                              high while the tile is up or test_mode is 1
+iso_scan_i    ``scan_out[5:0]``                               test_mode
+============  ==============================================  ====================================================
 
 Supplies and bumps
 ------------------
 
 The bumps lie on the chip's 50 um array, which must fall at x = 2, 52, 102, 152 um and y = 26, 76, ... 476 um in block
-coordinates (origin at the south-west corner of the die). Each bump lands on a 16 um pad over the M9 straps of its net.
-The two middle columns stand over the tile column and carry VDD_TOK and VSS, and the outer columns stand over the west
-and east strips and carry VDD and VSS, in a checkerboard.
+coordinates (origin at the south-west corner of the die). The two middle columns stand over the tile column and carry
+VDD_TOK and VSS, and the outer columns stand over the west and east strips and carry VDD and VSS, in a checkerboard.
+The east column stands right above the SRAMs.
 
-=======  =====  =====================================================  ================================
-Net      Bumps  Positions (x, y in um)                                 Current at 1.25 x dense power
-=======  =====  =====================================================  ================================
-VDD      10     x = 2 at y = 26, 126 ... 426; x = 152 at y = 76 ...    172 mA, 17.2 mA a bump
-                476
-VDD_TOK  10     x = 52 at y = 76, 176 ... 476; x = 102 at y = 26 ...   65 mA, 6.5 mA a bump
-                426
-VSS      20     x = 2 and 102 at y = 76 ... 476; x = 52 and 152 at     238 mA, 11.9 mA a bump
-                y = 26 ... 426
-=======  =====  =====================================================  ================================
+=======  =====  ===========================================  ================================
+Net      Bumps  Positions (x, y in um)                       Current at 1.25 x dense power
+=======  =====  ===========================================  ================================
+VDD      10     x = 2 at y = 26, 126 ... 426,                172 mA, 17.2 mA a bump
+                x = 152 at y = 76, 176 ... 476
+VDD_TOK  10     x = 52 at y = 76, 176 ... 476,               65 mA, 6.5 mA a bump
+                x = 102 at y = 26, 126 ... 426
+VSS      20     x = 2 and 102 at y = 76, 176 ... 476,        238 mA, 11.9 mA a bump
+                x = 52 and 152 at y = 26, 126 ... 426
+=======  =====  ===========================================  ================================
 
 The currents follow from the power of the dense-token workload at 0.63 V: 119.7 mW in all (eco-b), of which each
-tile takes 4.12 mW (tile-route-b) on VDD_TOK and the top the remaining 86.8 mW on VDD, with 2 mW counted for each SRAM.
-A bump's own share is an average, and the bumps nearest the SRAMs carry more.
+tile takes 4.12 mW (tile-route-b) on VDD_TOK and the top the remaining 86.8 mW on VDD, with each SRAM counted at
+7.5 mW as below. A bump's own share is an average, and the bumps nearest the SRAMs carry more.
+
+Each bump lands on a 16 um pad, and the drop analysis feeds it at every M9 strap of its net under the pad, three
+points a strap, from ``signoff/tok_top.bumps.toml``. The array is the chip's, so the pads of the west and east columns
+reach past the die's west and east edges rather than being moved inside. The analysis models such a pad like any
+other. It feeds only the block's own straps under the pad and counts no current that the chip may draw from the same
+bump outside the die.
+
+The block's supply pins are its M9 straps. Over the tile column they carry VDD_TOK and VSS, 2.0 um wide, one of each
+net every 10.8 um. In the west and east strips they carry VDD and VSS, 2.0 um wide and 1.0 um apart, so a pad over the
+east strip lands on three VSS straps or two VDD straps, and one over the west strip on two VDD straps or one VSS strap.
+M8 runs west to east under them. Over the column it carries VDD_TOK and VSS, and a VDD strap that joins the two
+strips' VDD across the column. In the strips it has an added 1.7 um strap every 10.8 um, one in three of them VSS and
+the rest VDD. The east strip has three extra VSS straps on M7, and each SRAM has its own M5 and M7 straps. No strap
+is wider than the kit's rules allow (2.0 um on M8 and M9, 0.64 um on M7). The reasons are given in *Pyramidpeak-TOK
+specification*, section Power grid and bumps.
+
+Sign-off counts each text SRAM at 7.5 mW, which is 5.5 mW from the SRAM model's typical-only Liberty at the
+workload's activity plus the 2 mW that the block's limits add. The requirements count 2 mW for an SRAM in all, so the
+sign-off drop is the pessimistic figure.
 
 The requirement is a static drop of at most 3% at 1.25 times the dense-token power. Drop is linear in current, so
 that is 2.4% at the dense-token power, where sign-off measures it. A tile's drop adds to the top's drop on VDD_TOK and
 VSS, so the 2.4% is shared out as 0.4% for the tile and 2.0% for the top. The drops are counted from the bumps, so
 the package and the board are outside them.
 
-=====================  ===========  ================  ==================  =======================
-Net, level             Share        Measured          Run                 At 1.25 x, both levels
-=====================  ===========  ================  ==================  =======================
-VDD and VSS, tile      0.4%         0.34%             tile-route-b
-VDD_TOK, top           2.0%         under 2.0%        eco-b               under 2.93%
-                                    (0.90% in trial   (ir-b)
-                                    t4)
-VDD, top               2.0%         2.11%, over       eco-b               2.64%
-VSS, top               2.0%         2.35%, over       eco-b               3.36% at most, over
-=====================  ===========  ================  ==================  =======================
+=======  ==================  ==========================  ==================  ===============
+Net      Tile, share 0.4%    Top, share 2.0% (top-ir-p)  Both levels         At 1.25 x
+         (make-signoff-b)
+=======  ==================  ==========================  ==================  ===============
+VDD_TOK  0.21%               0.85%                       1.06% at most       1.33% at most
+VSS      0.21%               1.80% (row 7's SRAM)        2.01% at most       2.51% at most
+VDD      (not in the tile)   1.81% (row 0's SRAM)        1.81%               2.26%
+=======  ==================  ==========================  ==================  ===============
 
-VDD feeds the top alone, so its 2.64% is under the 3% requirement, though over the top's share. The VSS sum is a
-bound, because the top's worst VSS point is at the row 4 SRAM in the east strip, not under a tile. The top's drop is
-held up by the east strip, which has a bump of each net only every 100 um along its length, and by 3 to 5 mV inside
-each SRAM's own grid.
+Every net is within its share and within the requirement's 3% at 1.25 times the power. The sums are bounds, since
+the worst points of the two levels need not coincide, and the top's worst VSS point is at the row 7 SRAM in the east
+strip, not under a tile. Run top-ir-p is sign-off's own power and ir checks on make-signoff-b's routed database with
+the grid rebuilt from the committed script. Placement and routing are make-signoff-b's, and a full rebuild with this
+grid has not been run. With each SRAM at the requirements' 2 mW, the screen on the same grid reads VDD 0.98% and VSS
+0.94% (run top-ir-q). That is a development estimate, not a sign-off figure.
 
 Power sequence
 --------------
@@ -286,7 +329,9 @@ These figures rest on an estimate and will move when the estimate is replaced:
 
 - The text SRAM (fakeregfile_64x64) has a typical-only Liberty, so its arcs in the slow and fast views of the top are
   its typical ones. Sign-off derates its cells 10% each way to cover this.
-- Each SRAM counts 2 mW in the power and drop figures, because its model has no power data.
-- Each bump is modelled as a 16 um pad fed at every M9 strap of its net under it, three points a strap. Feeding nine
-  points a strap read VDD 2.00% and VSS 2.20% on top-route-n, so the pad model is not what holds the drop up.
+- Each SRAM counts 7.5 mW in the power and drop figures, 5.5 mW from its typical-only Liberty and 2 mW added by the
+  limits, where the requirements' estimate is 2 mW.
+- Each bump is modelled as a 16 um pad fed at every M9 strap of its net under it, three points a strap. On the grid
+  of run top-route-n, feeding nine points a strap read VDD 2.00% and VSS 2.20%, so the pad model was not what held the
+  drop up there.
 - The currents above come from the bench's dense-token workload and leave out the package and board.

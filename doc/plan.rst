@@ -206,8 +206,9 @@ Each tile has its own tree behind its clock pin on the west edge, with its two s
 Registers on port paths stay within 5% of the period (50 ps) of the mean arrival. The flops, clock buffers and clock
 gates are LVT, and SLVT is kept to at most 35% of the cells.
 
-Clock gates are the tile gate in the west strip (off while the tile is off) and the two stage gates inside each tile.
-Every gate passes the clock while test_mode is 1, through the ICG's SE pin.
+Clock gates are the tile gate in the west strip (off while the tile is off), the two stage gates of each ingest and
+descriptor slice in the top (main and skid register) and the two stage gates inside each tile, 40 in the top and two
+in each tile. Every gate passes the clock while test_mode is 1, through the ICG's SE pin.
 
 pclk has a small tree in the south strip for the bridge's pclk side and the pclk scan chain.
 
@@ -248,19 +249,28 @@ Power
 
 The UPF has two domains. PD_TOP holds the top on VDD and VSS and is always on. PD_TOK holds u_tile_0 to u_tile_7 on
 VDD_TOK and VSS and can be off. Both supplies have the same voltage, so no level shifters exist. No state is retained, and
-no switch cell exists because the regulator switches VDD_TOK off chip. The RTL clamps are named in the UPF as the
-isolation of PD_TOK's outputs, on the parent side, with clamp value 0, so no tool inserts further isolation.
+no switch cell exists because the regulator switches VDD_TOK off chip.
 
 Each clamp is a tok_clamp of AND2 gates placed next to the tile pins it serves, so most stand in the east strip and the
-one for in_ready in the west strip. Every tile output is clamped. The scan outputs have a clamp of their own that only
-test_mode opens, because a tile chain may end on a flop without reset and scan_out has no meaning in mode func. Each
-tile's clamp enable
-comes from one flop at the tile's row, a copy of the sequencer's tile_up flop taken one cycle later, because the
-sequencer stands up to 500 um away in the south strip. The same row flop drives the tile's reset and gates in_valid and
-desc_ready into the tile, so the tile cannot take a held beat again and again while it leaves reset. On a loss all eight
-sequencer flops clear on the same edge and all eight row flops on the next.
-The clamp enable net fans out to about 340 gates per tile, and it is timed as an ordinary path within one cycle. While
-test_mode is 1 the enable is forced open and tok_pwr_req is forced high.
+one for in_ready in the west strip. Every tile output is clamped. Each tile's clamp enable (``tile_open[i]``) comes from
+one flop at the tile's row, a copy of the sequencer's tile_up flop taken one cycle later, because the sequencer stands
+up to 500 um away in the south strip. The same row flop drives the tile's reset and gates in_valid and desc_ready into
+the tile, so the tile cannot take a held beat again and again while it leaves reset. On a loss all eight sequencer flops
+clear on the same edge and all eight row flops on the next. The clamp enable net fans out to about 340 gates per tile,
+and it is timed as an ordinary path within one cycle. While test_mode is 1 the enable is forced open and tok_pwr_req is
+forced high. The scan outputs have a clamp of their own that only test_mode opens, because a tile chain may end on a
+flop without reset and scan_out has no meaning in mode func.
+
+The UPF names the RTL clamps as the isolation of PD_TOK's outputs, on the parent side, with clamp value 0 and VDD and
+VSS as isolation supplies, so no tool inserts further isolation. Since a tile's outputs have two clamp enables, each
+tile has two strategies:
+
+============  =====================================  ========================  =========
+Strategy      Outputs of u_tile_i                    Isolation signal          Sense
+============  =====================================  ========================  =========
+iso_tile_i    every output but the six scan outputs  ``tile_open[i]``          low
+iso_scan_i    ``scan_out[5:0]``                      test_mode                 low
+============  =====================================  ========================  =========
 
 The sequencer's states are listed in *Pyramidpeak-TOK interface*, section Registers. STOP closes the clamps and asserts
 the tile resets as it is entered, and stops the tile clocks and lowers tok_pwr_req a few cycles later, as it goes to
@@ -392,63 +402,112 @@ Power grid and bumps
 --------------------
 
 The tile has its own grid, with M1 and M2 rails, M5 and M6 straps and its VDD and VSS pins on M6. At the top the tiles'
-VDD joins VDD_TOK. The top has M1 and M2 rails and M5 and M6 straps in its strips, and a mesh on M8 (west to east) and M9
-(north to south). Over the column the M8 and M9 mesh carries VDD_TOK and VSS only, denser than in the strips, and reaches
-the tile pins through M7.
+VDD joins VDD_TOK.
 
-Bumps lie on a 50 um array. In block coordinates the array is placed at x = 37, 87, 137 um and y = 10, 60, ... 460 um,
-so the first two columns fall over the tile column, the third over the east strip and the first row over the south
-strip. Counting columns i from the west and rows j from the south, both from 0, a bump (i, j) with i + j even is a supply
-bump and one with i + j odd is VSS. A supply bump over the column is VDD_TOK, elsewhere VDD.
+Bumps
+~~~~~
 
-==============  ======  ===========================================================================
-Bumps           Count   Where
-==============  ======  ===========================================================================
-VDD_TOK         9       x = 37 at y = 110 to 410, x = 87 at y = 60 to 460
-VSS             15      5 in each column
-VDD             6       5 in the east column (y = 10 to 410), 1 at x = 37 in the south row
-==============  ======  ===========================================================================
+Bumps stand on a 50 um array from (2, 26) um in block coordinates. Its four columns fall at x = 2 um over the west
+strip, at 52 and 102 um over the tile column and at 152 um over the east strip, right above the SRAMs. Its ten rows run
+from y = 26 to 476 um, so the end bumps of each column stand close to the south and north edges. Counting columns i
+from the west and rows j from the south, both from 0, a bump with i + j odd is VSS and one with i + j even is a supply
+bump, which is VDD_TOK over the column and VDD elsewhere. VDD_TOK therefore has bumps over the tile column only.
 
-Each bump lands on a 16 um pad, so the drop analysis feeds it at every M9 strap of its net under the pad, three points
-a strap. ``flow/tok_top/bumps.tcl`` writes these points from the built grid into ``signoff/tok_top.bumps.toml``, and
-``make bumps-check`` fails when the committed file differs from the grid.
+=======  =====  ============================================================  ======================
+Net      Bumps  Positions (x, y in um)                                        Feed points (top-ir-o)
+=======  =====  ============================================================  ======================
+VDD      10     x = 2 at y = 26, 126 ... 426, and x = 152 at y = 76 ... 476   60
+VDD_TOK  10     x = 52 at y = 76 ... 476, and x = 102 at y = 26 ... 426       58
+VSS      20     x = 2 and 102 at y = 76 ... 476, and x = 52 and 152 at        91
+                y = 26 ... 426
+=======  =====  ============================================================  ======================
 
-No bump position falls over the 20 um west strip, so its VDD comes from the east strip through dedicated M8 straps across
-the column. They connect to nothing in the column. Its VSS comes from the VSS bumps at x = 37, 25 um away.
+Each bump lands on a 16 um pad, and the drop analysis feeds it at every M9 strap of its net under the pad, at three
+points a strap (the pad's middle and its north and south edges). Over the east strip a VSS pad covers three VSS
+straps and a VDD pad two VDD straps. Over the west strip a VDD pad covers two and a VSS pad one. The array is the
+chip's, so the pads of the west and east columns reach past the die edge, and only the block's own straps under them
+are fed. ``flow/tok_top/bumps.tcl`` writes the feed points from the built grid into ``signoff/tok_top.bumps.toml`` and
+stops on a bump that lands on no M9 strap of its net. ``make bumps-check`` fails when the committed file differs from
+the grid.
+
+Top grid
+~~~~~~~~
+
+The strips have M1 and M2 rails, 0.12 um M5 and 0.288 um M6 straps every 5.4 um, and a mesh of 0.544 um M7 pairs
+every 10.8 um on the column's own lattice, 2.7 and 8.1 um off its west edge. M8 runs west to east and M9 north to
+south. Over the column the grid carries VDD_TOK and VSS only. It has 0.288 um M7 pairs down to the tile pins, and in
+every 10.8 um a 2.0 um M8 strap of each net and a 2.0 um M9 strap of each net. Between the column's VDD_TOK and VSS
+straps on M8 runs a 0.96 um VDD strap. It connects to nothing over the column and joins the VDD of the west and east
+strips. The column's VSS straps on M8 also run on through both strips, so VSS is one net in metal.
+
+The rest of the top's grid is set by the SRAMs. At sign-off's count of their power (below) each draws about 10.7 mA,
+all of it at its west pins, and all eight stand in one column at the east edge. The east strip has a bump of each net
+only every 100 um, so their current runs up to 50 um north or south along the strip. On the earlier grid that gave
+VDD 2.09% at row 3's SRAM and VSS 2.25% at row 7's (run make-signoff-b), over the top's 2.0%. Four parts of the grid
+now carry it:
+
+- M9 in the strips is packed at its limits, with 2.0 um straps 1.0 um apart, alternately VDD and VSS. The 30 um east
+  strip holds nine, five of them VSS. They are counted back from the core's east edge, because pdngen drops a strap
+  that runs past it. Wider straps (3.9 um, run top-ir-e) broke M9.W.5 and were withdrawn.
+- Three extra 0.544 um VSS straps on M7 in the east strip stand halfway between the mesh's pairs, west of the SRAM
+  halo. They help the north end of the strip, where row 7's SRAM is fed only from the VSS bump 46 um south of it,
+  and took 0.7 mV off VSS (runs top-ir-g and top-ir-i). Power now takes 21% of the M7 tracks between the column and
+  the SRAM halo.
+- Each strip adds a 1.7 um M8 strap in every 10.8 um, where VDD_TOK lies over the column, and every third one is
+  VSS. M8 is the only layer that joins M9 to M7 and the SRAM grids. With all of these straps VDD, VSS had 2.0 um of
+  M8 in each 10.8 um against 2.66 um for VDD. With all of them VSS the two nets traded places (VDD 2.10%, VSS 1.70%,
+  run top-ir-l), and one in three balances them (run top-ir-n).
+- Each SRAM has its own M5 straps (0.408 um every 1.8 um) and M7 straps within a 2 um halo, because its whole
+  current enters at its M4 pins. Its M7 takes the densest 0.544 um pattern, 0.536 um apart and VSS first, so it has
+  four VSS straps and three VDD. That took 1.1 mV off VDD and 0.7 mV off VSS (top-ir-h against top-ir-g) and leaves
+  about 55 of the 130 M7 tracks over the SRAM to signals. Its M6 stays the strip's, because the east pins beside the
+  SRAMs are routed over it.
+
+Every strap keeps to the width limits of the kit's DRC deck, and long wide straps on M8 and M9 stand at least 1.0 um
+apart (M8.S.8, M9.S.8).
+
+=====  ======================  ==============================
+Layer  Widest allowed          Widest in the top's grid
+=====  ======================  ==============================
+M5     0.48 um (M5.W.2)        0.408 um (SRAM straps)
+M7     0.64 um (M7.W.2)        0.544 um
+M8     2.0 um (M8.W.5)         2.0 um
+M9     2.0 um (M9.W.5)         2.0 um
+=====  ======================  ==============================
+
+M7 straps stay at 0.544 um, the widest entry of the tech LEF's width table. Note that the deck's own coding of M9.W.5
+flags only M9 wider than 4 um, so a drc pass does not catch a strap between 2 and 4 um wide, and the script must hold
+the M9 width itself.
 
 IR budget
 ~~~~~~~~~
 
-The limit is 3% static drop at 1.25 times the dense-token power. Drop is linear in current, so that is 3% / 1.25 = 2.4%
-at the dense-token power. The drops of the two levels add, so the tile takes 0.4% and the top 2.0%. The top's drop
-dominates because its bumps feed the whole column. In millivolts at 0.63 V the shares are 2.5 mV and 12.6 mV.
+The limit is a static drop of 3% at 1.25 times the dense-token power. Drop is linear in current, so that is
+3% / 1.25 = 2.4% at the workload's power, where sign-off measures it. Under a tile the tile's drop adds to the top's on
+VDD_TOK and VSS, so the 2.4% is shared out as 0.4% for the tile and 2.0% for the top. The top takes the larger share
+because its bumps feed the whole column and the SRAMs.
 
-The power below is an estimate, to be replaced by the workload run's activity. Currents are taken at 0.63 V.
+Sign-off counts each text SRAM at 7.5 mW, which is 5.5 mW from the SRAM model's Liberty at the workload's activity
+plus the 2 mW that the limits add. The requirements count 2 mW for an SRAM in all, so sign-off's count is the
+pessimistic one, and it is the one that decides. It puts 60 of VDD's 87.1 mW in the SRAMs (run make-signoff-b). The
+5.5 mW comes from the SRAM's typical-only Liberty, so the sign-off figures below rest on that model as well.
 
-===================  ==========  ==========  ======================================
-Load                 Dense       x 1.25      Current at x 1.25
-===================  ==========  ==========  ======================================
-8 tiles              80 mW       100 mW      159 mA on VDD_TOK, 16 mA per bump
-East strip logic     11 mW       14 mW       22 mA on VDD
-8 SRAMs              16 mW       20 mW       32 mA on VDD (2 mW each)
-West strip           3 mW        3.75 mW     6.0 mA on VDD
-South strip          1 mW        1.25 mW     2.0 mA on VDD
-===================  ==========  ==========  ======================================
+Run top-ir-p is sign-off's own power and ir checks on make-signoff-b's routed database with the grid rebuilt from the
+committed script. Placement and routing are make-signoff-b's, so a full rebuild with this grid is still to come. Run
+top-ir-q is the development screen on the same grid with each SRAM at 2 mW. It is an estimate and not a sign-off
+figure.
 
-The west strip straps take 1.0% of the top's 2.0% (6.3 mV), so they may have 6.3 mV / 6.0 mA = 1.05 ohm together. M8
-straps are at most 2.0 um wide. We take M8 at about 0.32 ohm per square, scaled by pitch from about 0.40 for M7, so a 2
-um strap from the east bumps (x = 137) to the west strip (x = 6) is 131 um long and has 0.32 x 131 / 2 = 21 ohm. Twenty
-straps would just meet the share. We place 24, three per tile row between the column's own M8 straps, which gives 0.88
-ohm and 5.2 mV (0.83%). They take 48 um of the column's 490 um of M8.
+=======  ======  ==========================================  ===========================
+Net      Share   Sign-off, 7.5 mW an SRAM (top-ir-p)         Screen, 2 mW an SRAM
+                                                             (top-ir-q)
+=======  ======  ==========================================  ===========================
+VDD      2.0%    1.81% (12.7 mV, row 0's SRAM)               0.98% (6.9 mV)
+VSS      2.0%    1.80% (12.6 mV, row 7's SRAM)               0.94% (6.6 mV)
+VDD_TOK  2.0%    0.85%                                       not recorded
+=======  ======  ==========================================  ===========================
 
-Over the column each VDD_TOK bump feeds about 16 mA into an M8 and M9 mesh. With 2 um straps at a 10 um pitch per net on
-both layers, each layer is 20% metal and conducts in one direction, so the mesh acts like a sheet of about 0.32 / 0.2 =
-1.6 ohm per square. The drop from a 10 um bump (5 um radius) to the 35 um radius where the next bump of the same net
-takes over is about 16 mA x 1.6 / (2 pi) x ln 7 = 7.9 mV, or 1.3%. That leaves 0.7% of the top's share for M7, the vias
-down to the tile pins and the strips. The VSS bumps over the column carry about 17 mA each and drop about the same. Over
-the column M8 is then about half metal, 40% for VDD_TOK and VSS and 10% for the west strip straps. These hand figures
-only size the grid. The grid-only IR estimate at the floorplan checks them, each bump is a pad-sized group of source
-points in the IR analysis, and signoff ir at both levels decides.
+The worst points are the SRAMs farthest from a bump of their net, since rows 0 and 7 are each fed from one side only.
+The tile reads 0.21% of its 0.4% (run make-signoff-b).
 
 Scan
 ----
