@@ -125,10 +125,12 @@ hold-off and the gated in_valid and desc_ready.
      - No position of the 50 um bump array falls over the 12 um west strip, and the bump columns over the tiles are kept
        for VDD_TOK and VSS, so no bump feeds VDD to both the west and the east strip.
      - medium
-     - The west strip takes its VDD from the east strip's bumps through 24 dedicated 2 um M8 straps across the column,
-       sized for 0.83% drop in the IR estimate of *Pyramidpeak-TOK specification*. Its VSS comes from the VSS bumps
-       over the column.
-     - Grid-only IR estimate at the floorplan and signoff ir (planned).
+     - The bump array was moved to start at (2, 26) um, so a column of VDD and VSS bumps stands over each strip, and
+       the strips' grid was made denser (*Pyramidpeak-TOK specification*, Power grid and bumps). The first
+       fix, 24 dedicated M8 straps feeding the west strip across the column from the east strip's bumps, read 5.07% on
+       VDD (run ir-b) and was replaced.
+     - signoff ir on the top: VDD 1.81%, VSS 1.80%, VDD_TOK 0.85% against the top's 2.0% (run top-ir-p, on
+       make-signoff-b's routed database with the grid rebuilt); the full run is in ``runs/make_signoff.rst``.
    * - 16
      - A power-down is answered at once by a new request, for example ON written 0 and then 1 during DRAIN. The
        sequencer passes through OFF, tok_pwr_req is low for a cycle or two, and RAISE sees the old tok_pwr_good still
