@@ -151,9 +151,28 @@ every port, mode shift                  both   4 ns             4 ns            
 ======================================  =====  ===============  ===============  ==================================
 
 test_mode and scan_en are static in each mode and are not timed as signals. Inside the block the tile boundary has
-its own budgets, which the top's sign-off and the tile's sign-off both hold: 200 ps outside the tile on every
-forward path, 750 ps on in_ready, 250 ps on desc_ready, 400 ps on idle and rst_n, and four-cycle multicycle paths on
-the ``cfg_`` ports.
+its own budgets: 200 ps outside the tile on every forward path, 750 ps on in_ready, 250 ps on desc_ready, 400 ps on
+idle and rst_n, and four-cycle multicycle paths on the ``cfg_`` ports. The tile's sign-off holds the tile to them.
+The top's sign-off reads only the tile's Liberty view, so it times each boundary path whole and does not check the
+top's share. That share is checked by the port budget lines of flat timing (``checks/timing``), one for each tile
+and pin group in mode func, latest at SS and earliest at FF. On run make-signoff-b's netlists (run flat-budgets-a)
+they fail, so the top does not yet deliver what the tile was signed off with:
+
+======================  ======  ==============================  =========
+Budget                  Limit   Worst on make-signoff-b         Margin
+======================  ======  ==============================  =========
+forward inputs          200 ps  u_tile_1 in_valid, 260.4 ps     -60.4 ps
+scan_in, mode func      200 ps  u_tile_7, 651.3 ps              -451.3 ps
+desc_ready              250 ps  u_tile_4, 340.0 ps              -90.0 ps
+rst_n                   400 ps  u_tile_5, 281.9 ps              +118.1 ps
+forward outputs         200 ps  u_tile_4 txt_w_valid, 205.7 ps  -5.7 ps
+in_ready                750 ps  u_tile_7, 303.3 ps              +446.7 ps
+idle                    400 ps  u_tile_0, 732.5 ps              -332.5 ps
+inputs, minimum at FF   0 ps    u_tile_7 in_data, -7.9 ps       -7.9 ps
+scan_in, minimum at FF  0 ps    u_tile_0, -27.8 ps              -27.8 ps
+======================  ======  ==============================  =========
+
+The causes and the lines of each tile are in ``runs/flat_budgets.rst``.
 
 Power domains
 -------------

@@ -472,3 +472,13 @@ the placed database.
      -
      - 119.9 mW
      - ``top_ir.rst``
+   * - flat-budgets-a
+     - both
+     - flat timing of make-signoff-b's netlists in mode func with the tile port budget lines (FAIL at SS: in_valid, desc_ready, idle, scan_in, one txt_w_valid; at FF: the minimum on ingest and scan_in)
+     - -9.2
+     - -18.8
+     - -36.5
+     -
+     -
+     - worst budget margin -332.5 ps (idle, without scan_in)
+     - ``flat_budgets.rst``

@@ -56,7 +56,7 @@ for corner in $corners; do
       FLAT_TOP_SPEF=${top_spef//CORNER/$corner} FLAT_TILE_SPEF=${tile_spef//CORNER/$corner} \
       timeout 1800 sta -no_splash -threads 4 -exit checks/timing/flat_timing.tcl >"$run/flat_timing.log" 2>&1
     code=$?
-    grep -E '^(flat_timing|linking|parasitics|slack|clock arrival|  )' "$run/flat_timing.log"
+    grep -E '^(flat_timing|linking|parasitics|slack|clock arrival|port budgets|  )' "$run/flat_timing.log"
     verdict=$(grep -E "^flat_timing $corner $mode: " "$run/flat_timing.log" | tail -n 1)
     if [ -z "$verdict" ]; then
       verdict="flat_timing $corner $mode: FAIL (sta stopped with code $code, see $run/flat_timing.log)"

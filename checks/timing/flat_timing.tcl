@@ -329,8 +329,9 @@ puts "  port registers traced from [llength $data_inputs] data inputs and [lleng
 set port_means [report_arrivals "top port registers" [dict values $port_registers]]
 set top_means [report_arrivals "top, every register" [dict values [dict get $registers top]]]
 set tile_means [report_arrivals "tiles, every flop" [dict get $registers tiles]]
+set flop_means {}
 foreach tile [lsort -dictionary [dict keys $registers u_tile_*]] {
-  report_arrivals $tile [dict get $registers $tile]
+  dict set flop_means $tile [report_arrivals $tile [dict get $registers $tile]]
 }
 if {[dict exists $port_means clk] && [dict exists $tile_means clk]} {
   puts [format "  top port registers on clk less the tiles' flops, mean: %.1f ps" \
@@ -349,5 +350,124 @@ verdict [expr {$unclocked == 0}] "$unclocked of [llength [all_registers -clock_p
 set file [open $out/port_registers.txt w]
 puts $file [join [lsort [dict keys $port_registers]] "\n"]
 close $file
+
+# tile port budgets
+# The tile is signed off on its own with the top's share of each boundary path
+# as a port budget, counted from the mean clk arrival at the tile's flops. A
+# pin is read at the tile's cell on its net (the input or hold buffer behind
+# an input, the output buffer ahead of an output), so the short wire between
+# the pin and that cell is charged to the top. An output's figure is the time
+# that the top needs after the tile's mean, which is the mean plus the period,
+# less the tile's setup uncertainty and the required time at the pin.
+proc budget_figure {pin direction side mean} {
+  global period uncertainty
+  set tile [regsub {/[^/]+$} [get_full_name $pin] {}]
+  if {$direction eq "input"} {
+    set ends [sta::get_fanout -from $pin -flat -levels 1]
+  } else {
+    set ends [sta::get_fanin -to $pin -flat -levels 1]
+  }
+  set figures {}
+  foreach end $ends {
+    if {[get_property $end direction] ne $direction || ![string match $tile/* [get_full_name $end]]} {
+      continue
+    }
+    foreach edge {rise fall} {
+      set arrival [get_property $end arrival_${side}_$edge]
+      set slack [get_property $end slack_${side}_$edge]
+      if {![string is double -strict $arrival] || ![string is double -strict $slack] || abs($slack) > 1e20} {
+        continue
+      }
+      if {$direction eq "input"} {
+        lappend figures [expr {$arrival - $mean}]
+      } else {
+        lappend figures [expr {$mean + $period - $uncertainty - $arrival - $slack}]
+      }
+    }
+  }
+  if {[llength $figures] == 0} {
+    return {}
+  }
+  return [tcl::mathfunc::$side {*}$figures]
+}
+
+if {$mode eq "func" && $corner in {SS FF}} {
+  set side [dict get {SS max FF min} $corner]
+  puts "port budgets (ps after the tile's mean flop clock, [dict get {max latest min earliest} $side])"
+  puts "  NOTE  cfg_* are four-cycle multicycle paths and left out, as are clk, test_mode and scan_en"
+  set period [get_property [get_clocks clk] period]
+  set file [open constraints/tok_tile.func.sdc]
+  set found [regexp {set_clock_uncertainty -setup (\S+) \[get_clocks clk\]} [read $file] -> uncertainty]
+  close $file
+  if {!$found} {
+    verdict 0 "no setup uncertainty of clk in constraints/tok_tile.func.sdc"
+    set uncertainty 0
+  }
+
+  # budgets of signoff/tok_tile.toml, 200 on every other port
+  set limits {desc_ready 250 rst_n 400 in_ready 750 idle 400}
+  set worst {}
+  foreach tile [lsort -dictionary [dict keys $flop_means]] {
+    if {![dict exists $flop_means $tile clk]} {
+      verdict 0 "$tile: no mean clk arrival at its flops"
+      continue
+    }
+    set mean [dict get $flop_means $tile clk]
+    set groups {}
+    foreach pin [get_pins $tile/*] {
+      set name [get_name $pin]
+      set group [regsub {\[\d+\]$} $name {}]
+      set direction [get_property $pin direction]
+      if {[regexp {^(cfg_.*|clk|test_mode|scan_en)$} $group] || ($side eq "min" && $direction eq "output")} {
+        continue
+      }
+      set figure [budget_figure $pin $direction $side $mean]
+      dict lappend groups $group
+      if {$figure ne ""} {
+        dict lappend groups $group [list $figure $name $direction]
+      }
+    }
+
+    foreach group [lsort [dict keys $groups]] {
+      set pins [lsort -real -index 0 [dict get $groups $group]]
+      if {[llength $pins] == 0} {
+        puts [format "  %-8s  %-12s no timed path" $tile $group]
+        continue
+      }
+      if {$side eq "max"} {
+        lassign [lindex $pins end] figure name direction
+        set limit [expr {[dict exists $limits $group] ? [dict get $limits $group] : 200}]
+        set kind [expr {[dict exists $limits $group] ? $group : "${direction}s"}]
+        set margin [expr {$limit - $figure}]
+      } else {
+        lassign [lindex $pins 0] figure name direction
+        set limit 0
+        set kind inputs
+        set margin $figure
+      }
+      puts [string trimright [format "  %-8s  %-12s %-6s %7.1f ps  %s %3d  %-14s  %s" \
+        $tile $group $direction $figure $side $limit $name [expr {$margin < 0 ? "over" : ""}]]]
+      dict lappend worst $kind [list $margin $tile/$name $figure $limit]
+    }
+  }
+
+  set kinds [expr {$side eq "max" ? {inputs desc_ready rst_n outputs in_ready idle} : {inputs}}]
+  foreach kind $kinds {
+    if {![dict exists $worst $kind]} {
+      verdict 0 "$kind: no timed pin"
+      continue
+    }
+    set entries [lsort -real -index 0 [dict get $worst $kind]]
+    set over 0
+    foreach entry $entries {
+      if {[lindex $entry 0] < 0} {
+        incr over
+      }
+    }
+    lassign [lindex $entries 0] margin where figure limit
+    verdict [expr {$margin >= 0}] [format "%s, %s %d ps: %.1f ps at %s, margin %.1f ps, %d of %d groups over" \
+      $kind $side $limit $figure $where $margin $over [llength $entries]]
+  }
+}
 
 finish
