@@ -24,3 +24,10 @@ set_false_path -from [get_ports test_mode]
 # s_axis inputs, which repair had left at +5 ps), so repair works to a minimum
 # input delay of -30 ps there. Sign-off keeps 0.
 set_input_delay {*}$core -min -30 $ingest_inputs
+
+# Flow only: scan_in[48] to the bridge's request synchronizer lost 16.6 ps of
+# hold between the global route's estimate and sign-off's extraction (run
+# top-route-e: -4.6 ps at FF, where repair had left +12 ps), and the scan
+# inputs hold the least hold slack at every corner, so repair works to a
+# minimum input delay of -20 ps there. Sign-off keeps 0.
+set_input_delay {*}$core -min -20 $scan_core_inputs
