@@ -482,3 +482,13 @@ the placed database.
      -
      - worst budget margin -332.5 ps (idle, without scan_in)
      - ``flat_budgets.rst``
+   * - top-route-e
+     - tok_top
+     - GDS; signoff slack, clocks, electrical (FAIL: hold -4.6 ps on one scan input)
+     - +6.2
+     - 0
+     - -4.6
+     - 0
+     - 0
+     - 43,199 cells, 8,767 + 286 hold buffers
+     - ``top_route.rst``

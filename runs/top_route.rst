@@ -431,3 +431,53 @@ in both modes, with hold at least +0.3 ps, and fails at SS in func::
 The worst path runs from row 2's ingest ``m_valid`` (clock at 533 ps, 100 ps after the port registers' mean of
 430.7 ps) through the tile's input logic into ``u_tile_2/in_ready`` (clock at 383 ps), which the tile's own view
 times against its 200 ps input budget and the top's sign-off does not see.
+
+top-route-e
+-----------
+
+The tree stage of top-cts-d (commit b78e3ef, registers on the tap of their row band) was routed in the working build
+at commit 9344335, with repair aiming at 70% of the slew limit from global route on, and judged by
+``signoff run signoff/tok_top.toml -D variant=base --only slack,clocks,electrical`` (no ECO stage) and by flat timing
+on sign-off's netlists and parasitics. Routing ended with no violation. Electrical and clocks pass, and slack misses on
+one endpoint::
+
+  PASS  electrical   13 of 13 items passed
+  fail hold/func/FF: -0.004614 ns (at least 0), scan_in[48] to u_apb_bridge/u_request_sync/meta$_SDFF_PN0_/SI; 1 of 17316 endpoints miss
+  PASS  clocks       16 of 16 items passed
+  clocks pass port_skew/func/SS/clk 0.030334 ns (at most 0.05) ... 0 of 3953 port registers over
+
+==========================================  ===========================  ===========================
+Figure (sign-off extraction)                make-signoff-b               top-route-e (no ECO)
+==========================================  ===========================  ===========================
+setup SS                                    +15.3 ps (after ECO)         +6.2 ps (u_tile_0/idle to u_regs)
+hold FF / TT / SS                           -39.7 / -5.9 / pass ps       -4.6 / +4.4 / +14.8 ps
+port registers against the mean SS/TT/FF    101.0 / 95.9 / 91.9 ps       30.3 / 21.8 / 18.3 ps
+clock slew, TT                              154.2 ps                     32.2 ps
+electrical slew, SS                         0.327 ns, 25 pins over       0.300 ns, none over
+placed cells, hold buffers                  43,372, 331 + 435            43,199, 8,006 + 286
+flat timing SS func setup                   -9.2 ps, 4 endpoints         -3.0 ps, 1 endpoint
+flat timing FF hold                         -36.5 ps, 54 endpoints       +2.9 ps
+top port registers less the tiles' flops    -28.7 ps                     -24.8 ps
+==========================================  ===========================  ===========================
+
+The hold miss is the scan chain start at the bridge's request synchronizer. Repair had left it at +12 ps on the global
+route's estimate, so 16.6 ps were lost to the final extraction. The flow SDC now repairs the scan inputs to -20 ps of
+minimum input delay (commit b8af4a3). The other scan inputs are also the least hold slack at TT and SS.
+
+Hold repair at the tree stage inserted 8,767 buffers, against 331 in make-signoff-b. With the hold buffers taken out of
+the tree-stage database, 1,276 register inputs behind the ingest ports, 600 outputs and 126 scan inputs miss hold at
+FF. The port budgets count from a register at the mean clock arrival, with no common clock path credited, so 5% OCV on
+about 300 ps of unshared clock at FF and the 8 ps of hold uncertainty already ask some 40 ps of each port path, and the
+flow adds 30 ps on the ingest inputs. The ingest registers, behind their slices' stage gates, also come 20 to 35 ps
+after the register nearest the mean. In make-signoff-b the late south tap had raised the mean, which hid this. The
+buffers on s_axis_tvalid then cost setup on its path through the sequencer's gating into ``s_ready``, the one flat
+setup miss (-3.0 ps at row 6). Taking the ingest registers earlier within the 50 ps band, and measuring whether the 30
+ps ingest margin is still needed with this clock, are the next steps.
+
+Flat timing now also prints the top's share of each tile port budget (run flat-budgets-a for the method). Here the top
+takes more than the tile was signed off with on desc_ready (327.6 ps against 250), in_valid (230.4 ps against 200, both
+gated by the row's clamp flop), idle (783.2 ps against 400, through the clamp to the register block) and, in mode func,
+scan_in (a feedthrough from the block's own scan inputs). At FF, ingest data reach the tiles up to 10.6 ps before the
+tiles' mean clock, because the top's port registers come 24.8 ps before the tiles' flops at SS. The tile's budgets for
+these pins and the tile insertion that the clock trim aims at (198.5 ps, measured with an ideal clock edge at the tile
+pin) need to follow what the top delivers.
