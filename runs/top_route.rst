@@ -454,7 +454,7 @@ hold FF / TT / SS                           -39.7 / -5.9 / pass ps       -4.6 / 
 port registers against the mean SS/TT/FF    101.0 / 95.9 / 91.9 ps       30.3 / 21.8 / 18.3 ps
 clock slew, TT                              154.2 ps                     32.2 ps
 electrical slew, SS                         0.327 ns, 25 pins over       0.300 ns, none over
-placed cells, hold buffers                  43,372, 331 + 435            43,199, 8,006 + 286
+placed cells, hold buffers                  43,372, 331 + 435            43,199, 8,767 + 286
 flat timing SS func setup                   -9.2 ps, 4 endpoints         -3.0 ps, 1 endpoint
 flat timing FF hold                         -36.5 ps, 54 endpoints       +2.9 ps
 top port registers less the tiles' flops    -28.7 ps                     -24.8 ps
