@@ -471,8 +471,13 @@ about 300 ps of unshared clock at FF and the 8 ps of hold uncertainty already as
 flow adds 30 ps on the ingest inputs. The ingest registers, behind their slices' stage gates, also come 20 to 35 ps
 after the register nearest the mean. In make-signoff-b the late south tap had raised the mean, which hid this. The
 buffers on s_axis_tvalid then cost setup on its path through the sequencer's gating into ``s_ready``, the one flat
-setup miss (-3.0 ps at row 6). Taking the ingest registers earlier within the 50 ps band, and measuring whether the 30
-ps ingest margin is still needed with this clock, are the next steps.
+setup miss (-3.0 ps at row 6). A trial tree stage with the flow's ingest margin at 10 ps in place of 30 (top-cts-e,
+same placement) still found 3,984 endpoints short of hold and inserted 7,635 buffers, so the margin is not the main
+cause. Taking the ingest registers earlier within the 50 ps band is the next step.
+
+The repair's own count of inserted hold buffers is not the number of hold buffers in the netlist. The final netlists
+hold 8,624 instances named ``hold*`` in make-signoff-b (whose logs count 331 and 435) and 8,292 here. Earlier records
+compared the logs' counts.
 
 Flat timing now also prints the top's share of each tile port budget (run flat-budgets-a for the method). Here the top
 takes more than the tile was signed off with on desc_ready (327.6 ps against 250), in_valid (230.4 ps against 200, both
