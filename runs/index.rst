@@ -492,3 +492,13 @@ the placed database.
      - 0
      - 43,199 cells, 8,767 + 286 hold buffers
      - ``top_route.rst``
+   * - top-cts-e
+     - tok_top
+     - tree stage of top-route-e's placement with the flow's ingest hold margin at 10 ps
+     -
+     -
+     -
+     -
+     -
+     - 7,635 hold buffers at the tree stage (8,767 with 30 ps)
+     - ``top_route.rst``
