@@ -4,7 +4,7 @@ Design review
 The architecture was reviewed against the requirements before design work began. Rows 1 to 9 come from that review,
 and rows 10 to 15 from a second set of cases worked through the revised architecture. Each row gives the failing case,
 its severity, the fix and what covers it. The testbench runs named in rows 1 to 15 pass on the RTL (``make bench``);
-checks that did not exist then are marked as planned.
+the runs named for checks that came later are those of the clean run make-signoff-c, where each passed.
 
 The fix of row 13 replaces that of row 4 and changes the power architecture, so it had the same review as the first
 architecture. Rows 16 to 20 come from that review of the synchronized clamp, the scan output clamp, the power-up
@@ -49,7 +49,7 @@ hold-off and the gated in_valid and desc_ready.
      - high
      - The fix of the first review, an asynchronous clear of the clamp flop by the raw tok_pwr_good, is replaced by
        that of row 13. The board's 10 ns notice stays.
-     - loss run. The four-state power-cycle simulation is planned.
+     - loss run, and the four-state power-cycle simulation on the final netlists (make-signoff-c).
    * - 5
      - A power-down request arrives after ``user=ali`` without TLAST. Waiting for the open token deadlocks, and not
        waiting loses it and inverts the quoted state after power-up.
@@ -62,7 +62,8 @@ hold-off and the gated in_valid and desc_ready.
        time, and tok_pwr_req toggles with the shift data.
      - high
      - test_mode opens the clamps and holds tok_pwr_req high.
-     - power run checks that test_mode holds tok_pwr_req high. The scan shift simulation is planned.
+     - power run checks that test_mode holds tok_pwr_req high. Scan shift through every chain on the final netlists
+       (make-signoff-c).
    * - 7
      - A configuration write reaches a disabled tile that still holds windows behind a low m_desc_ready. The window in
        stage 1 is classified with the new delimiters.
@@ -76,9 +77,9 @@ hold-off and the gated in_valid and desc_ready.
        VDD_TOK and VSS sharing about 20 bump sites, was estimated near 2.9%.
      - medium
      - The split is now 0.4% for the tile and 2.0% for the top. VDD_TOK and VSS bumps form a checkerboard, the M8 and
-       M9 mesh over the column is denser, each bump is a pad-sized source, and a grid-only IR estimate runs at the
-       floorplan.
-     - Grid-only IR estimate and signoff ir at both levels (planned).
+       M9 mesh over the column is denser, each bump is a pad-sized source in sign-off's drop
+       analysis.
+     - signoff ir at both levels: tile 0.21%, top VDD 1.81%, VSS 1.80%, VDD_TOK 0.85% (make-signoff-c).
    * - 9
      - With three lanes a dense window of four segments takes two cycles, which is half rate, not three quarters. The
        sizing rule may also choose fewer than four lanes and miss the rate goal.
@@ -113,7 +114,8 @@ hold-off and the gated in_valid and desc_ready.
      - high
      - The fall of tok_pwr_good is synchronized into clk, and one clocked flop per tile, at the tile's row, closes its
        clamps, all on the same edge. The board's 10 ns notice covers the 4 ns that this takes.
-     - loss run. The four-state power-cycle simulation and the clamp enable as a timed path are planned.
+     - loss run, the four-state power-cycle simulation (make-signoff-c), and flat timing's clamp path lines, each
+       hop within one cycle at SS (make-signoff-c).
    * - 14
      - After an unrequested loss the restarted tile counts windows from entry 0 and rewrites text of descriptors still
        held in the descriptor slice by a low m_desc_ready, or accepted fewer than 40 cycles earlier.
@@ -161,7 +163,7 @@ hold-off and the gated in_valid and desc_ready.
      - The count is corrected to the fifth edge, about 4.5 ns at SS with the clamp enable's buffers, which is inside
        the board's 10 ns notice.
      - flat timing at SS in mode func, its clamp path lines (``checks/timing``): each of the four hops in one cycle,
-       with 843, 302, 530 and 75 ps of setup slack in run make-signoff-b.
+       with 849, 373, 605 and 135 ps of setup slack in run make-signoff-c.
    * - 19
      - A tile still in its power-up hold-off (tile_up is 0) counts as drained, so a power-down can reach STOP and OFF
        while that tile's descriptor slice still offers beats from before a loss. The specification said that every

@@ -112,3 +112,70 @@ gatesim alone on the same final netlist with that change::
 
 The clamp enable net of row 1 (``row[1].live`` to its 334 AND gates) and one register decode net read up to 0.327 ns of
 slew against 0.32.
+
+make-signoff-c
+--------------
+
+A clean clone of commit b8af4a3, with ``build`` linked to an empty folder and HOME empty, ran ``make signoff``
+(``SIGNOFF_CORES`` 8) end to end in 158 minutes, and the make ended with status 1 for the flat timing misses below. It is the first full run with the registers on the tap of
+their row band (b78e3ef), repair aiming at 70% of the slew limit (9344335), the top grid within the width rules
+(3b7fab3), and the scan inputs repaired to 20 ps of minimum input delay (b8af4a3). An earlier start of 9344335 was
+stopped after the top's global route to make room for this one. Last lines of the logs::
+
+  SIGNOFF PASS tok_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS tok_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+  check_floorplan tok_tile: PASS
+  check_floorplan tok_top: PASS
+  flat_timing SS func: FAIL (4)     setup -15.9 ps over 28 endpoints; three tile budgets over
+  flat_timing SS shift: PASS
+  flat_timing FF func: FAIL (1)     hold +1.9 ps; the inputs' minimum budget over on scan_in and ingest
+  flat_timing FF shift: PASS
+  SCAN SHIFT PASS
+  FOUR-STATE PASS in 166 s
+
+``signoff run --release`` on the same build, with ``--out`` folders of their own, gave SIGNOFF PASS at both levels
+(tok_tile 27 passed, tok_top 29 passed). Lock reads not applicable in the clone, which has no locked copy beside it;
+``make ci`` checks the lock in the project.
+
+=====================================  ===========================  ===========================
+Figure (sign-off extraction)           make-signoff-b               make-signoff-c
+=====================================  ===========================  ===========================
+tile setup SS, hold FF                 +3.9 ps, +10.8 ps            +3.9 ps, +10.8 ps (same tile)
+top setup SS                           +15.3 ps                     +24.2 ps
+top hold FF                            -39.7 ps (52 endpoints)      +1.9 ps
+top port registers against the mean    101.0 / 95.9 / 91.9 ps       29.4 / 21.4 / 22.8 ps
+(SS / TT / FF)
+top clock slew, TT                     154.2 ps (10 pins over)      25.3 ps
+top clock arrival SS / TT / FF         492 / 386 / 325 ps           471 / 366 / 307 ps
+electrical slew, SS                    0.327 ns, 25 pins over       passes
+static drop VDD / VSS / VDD_TOK        2.09% / 2.25% / 0.85%        1.81% / 1.80% / 0.85%
+top placed cells, hold buffers         43,372, 8,624                42,957, 8,137
+power, bench workload (clock)          119.9 mW (13.4 mW)           120.7 mW (14.3 mW)
+gatesim, mutants                       core_reset fails, 90%        24 of 24, 90%
+flat timing SS func setup              -9.2 ps, 4 endpoints         -15.9 ps, 28 endpoints
+flat timing FF hold                    -36.5 ps, 54 endpoints       +1.9 ps
+top port registers less tiles' flops   -28.7 ps                     -23.2 ps
+=====================================  ===========================  ===========================
+
+The hold buffers are the instances named ``hold*`` in the final netlists. The repair logs of make-signoff-c count
+3,574 and 230 insertions, which are not cells.
+
+The flat setup misses are all in tile 3's descriptor skid, from the row's clamp flop ``row[3].live`` through the
+gate on desc_ready::
+
+  row[3].live$_SDFF_PN0_/CLK     520.47
+  row[3].live$_SDFF_PN0_/QN      610.31   (89.8 ps)
+  _1893_/Y, place8618/Y          725.56   inverter and buffer
+  wire9334/Y                     810.41   84.9 ps of wire to the tile's east side
+  _3597_/Y (OA21, the gate)      837.30
+  u_tile_3/input128/Y            912.27   inside the tile, then the skid's load enable
+  ... entry[0].word[38]/D       1431.29   slack -15.86 ps
+
+The top takes 354.9 ps of the cycle to present desc_ready at tile 3 where the tile was signed off with 250 ps, and it
+also takes more than the tile's budget on in_valid (the same clamp flop), idle (773.4 ps against 400, through the clamp
+to the register block, though that path still meets flat setup) and, in mode func, on the feed-through scan_in. At FF
+the ingest data reach the tiles before the tiles' mean clock, because the top's port registers come 23.2 ps before the
+tiles' flops at SS: the clock trim aims at the tile's insertion as its views step measures it (198.5 ps, with an ideal
+edge on the tile's clk pin), where sign-off, with the specification's driver on that pin, reads 217.1 ps. What is left
+is to set the tile's budgets and the trim's target from what the top delivers, to drive desc_ready's and in_valid's
+gates from a flop beside the tile's east and west pins, and to close the tile against the new budgets.

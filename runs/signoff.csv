@@ -20,17 +20,17 @@ tok_top,bench_dense_end_ns,5383
 tok_top,bench_dense_start_ns,4863
 tok_top,bench_ingest_gbytes_per_s,64
 tok_top,bench_latency_cycles,12
-tok_top,cell_area_um2,5934.79
+tok_top,cell_area_um2,5935.77
 tok_top,core_area_um2,78915.7
 tok_top,die_area_um2,79629
 tok_top,excepted_endpoints,3652
 tok_top,exceptions,22
-tok_top,hold_slack_ns,-0.039708
+tok_top,hold_slack_ns,0.001855
 tok_top,max_delays_ns,5
 tok_top,multicycles,10
 tok_top,period_ns,1
-tok_top,power_mw,119.901
-tok_top,setup_slack_ns,0.015349
+tok_top,power_mw,120.719
+tok_top,setup_slack_ns,0.024197
 tok_top,synth_cells,28511
 tok_top,timed_endpoints,40015
-tok_top,wire_length_um,392209
+tok_top,wire_length_um,389258
