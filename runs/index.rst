@@ -410,7 +410,7 @@ the placed database.
      - -39.7
      - 0
      - 0
-     - 43,372 cells, 331 + 435 hold buffers
+     - 43,372 cells, 8,624 hold buffers
      - ``make_signoff.rst``
    * - handoff-a
      - both
@@ -502,3 +502,23 @@ the placed database.
      -
      - 7,635 hold buffers at the tree stage (8,767 with 30 ps)
      - ``top_route.rst``
+   * - make-signoff-c
+     - tok_tile
+     - clean make signoff of b8af4a3, whole signoff (PASS), and --release (PASS)
+     - +3.9
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 22,230 cells, 54.6% routed
+     - ``make_signoff.rst``
+   * - make-signoff-c
+     - tok_top
+     - clean make signoff of b8af4a3, whole signoff (PASS), and --release (PASS); flat timing FAIL at SS func
+     - +24.2
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 42,957 cells, 8,137 hold buffers; drop 1.81% / 1.80%
+     - ``make_signoff.rst``
