@@ -101,3 +101,34 @@ paths into the south tap unrepaired (``RSZ-0064``), and make-signoff-b carried t
 of the west taps now hold a row's configuration registers as well, and their trees are about 20 ps later than the
 ingest registers behind the stage gates, which the trim cannot take back since it only adds delay. The worst setup
 paths are APB writes on their two-cycle multicycle path into u_regs. This change has not been routed.
+
+Routed, in make-signoff-c
+-------------------------
+
+The row-band taps went through global and detailed routing in top-route-e (working build) and in the clean run
+make-signoff-c, whose sign-off reads::
+
+  clocks pass port_skew/func/SS/clk 0.029393 ns (at most 0.05) ... 0 of 3956 port registers over
+  clocks pass port_skew/func/TT/clk 0.021425 ns (at most 0.05)
+  clocks pass port_skew/func/FF/clk 0.022778 ns (at most 0.05)
+  clocks pass slew/func/TT 25.283 ps (at most 60)
+
+=====================================  ===========================  ===========================
+Figure (sign-off extraction)           make-signoff-b               make-signoff-c
+=====================================  ===========================  ===========================
+Port registers against the mean        101.0 / 95.9 / 91.9 ps       29.4 / 21.4 / 22.8 ps
+(SS / TT / FF)
+Clock slew at TT                       154.2 ps                     25.3 ps
+Clock arrival SS / TT / FF             492 / 386 / 325 ps           471 / 366 / 307 ps
+Clock power, bench workload            13.4 mW                      14.3 mW
+Hold buffers in the final netlist      8,624                        8,137
+Top hold FF, setup SS                  -39.7 ps, +15.3 ps           +1.9 ps, +24.2 ps
+Flat timing SS func setup              -9.2 ps                      -15.9 ps
+Top port registers less tiles' flops   -28.7 ps                     -23.2 ps
+=====================================  ===========================  ===========================
+
+The top's clock targets are met at every corner. The hold buffers come from the port budgets, as ``top_route.rst``
+explains under top-route-e. Flat timing still misses on one row's desc_ready path, and the port registers still come
+about 23 ps before the tiles' flops, because the trim aims at the tile's insertion as the views step measures it with
+an ideal edge on the tile's clk pin (198.5 ps), where the tile's own sign-off, with a driver on that pin, reads
+217.1 ps.
