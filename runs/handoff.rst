@@ -114,3 +114,35 @@ instances::
   FAIL  PD_TOP cells on VDD and VSS: 141379 of 141387
   FAIL  PD_TOK cells on VDD_TOK and VSS: 0 of 0
   FAIL  iso_tile_0: no instance tile_0
+
+handoff-c
+---------
+
+``make handoff HANDOFF_TILE_RUN=make-signoff-c HANDOFF_TOP_RUN=make-signoff-c NUM_CORES=8`` ran in the clone of run
+make-signoff-c (commit b8af4a3), on that run's final databases and sign-off's own SPEF, in 10 minutes, and passed.
+Every view was built and read back once, the UPF of both levels with the project's reader, and the manifest lists 44
+files::
+
+  read_gds: PASS
+  read_lef tok_tile: PASS             read_lef tok_top: PASS
+  read_database tok_tile: PASS        read_database tok_top: PASS
+  read_upf tok_tile: PASS             read_upf tok_top: PASS (85 lines, iso_tile_i 334 of 334, iso_scan_i 6 of 6)
+  read_sdc tok_tile func: PASS        read_sdc tok_top shift: PASS ... (all four)
+  compare: PASS
+  handoff PASS: build/handoff/MANIFEST.tsv
+
+======  =====  ================  ===============  =============  ============
+Level   Corner Port group        View (ps)        Routed (ps)    Difference
+======  =====  ================  ===============  =============  ============
+tile    SS     txt_w_valid       455.3            417.4          37.9 ps
+tile    TT     txt_w_valid       336.2            309.2          27.0 ps
+tile    FF     desc_valid        256.7            236.6          20.1 ps
+top     SS     m_desc_valid      619.0            595.6          23.4 ps
+top     TT     m_desc_valid      475.4            458.5          16.9 ps
+top     FF     m_desc_valid      391.6            379.3          12.3 ps
+======  =====  ================  ===============  =============  ============
+
+The tile is the same as in make-signoff-b, so its differences are too. As before, each largest difference is the
+earliest clock-to-output of one port group, which a view writes from the latest path. The manifest notes that the
+clone's ``runs/signoff.csv`` had been rewritten by the run's ``--record``, and that ``build`` is a link, so the
+databases are named by their run.

@@ -522,3 +522,13 @@ the placed database.
      - 0
      - 42,957 cells, 8,137 hold buffers; drop 1.81% / 1.80%
      - ``make_signoff.rst``
+   * - handoff-c
+     - both
+     - make handoff on make-signoff-c's databases (PASS: every view built and read back, the UPF too)
+     -
+     -
+     -
+     -
+     -
+     - 44 files; largest view difference 37.9 ps (tile, SS)
+     - ``handoff.rst``
