@@ -2,22 +2,27 @@ Pyramidpeak-TOK integration
 ===========================
 
 Pyramidpeak-TOK is the tokenizer and term-hash front end of the log-ingest chip. It is delivered as one hard block of
-154.98 x 486.54 um (run eco-b) with eight hardened tiles (tok_tile, 103.68 x 51.84 um, run tile-route-b) stacked in a
-column on the switched supply VDD_TOK. The rest of the block, called the top (tok_top), stays on VDD. It registers
-every port, clamps every tile output, keeps each tile's text in a 64x64 two-port SRAM and holds the APB registers and
-the power sequencer. The ingest streams enter on the west edge, the descriptor links and text ports leave on the east
-edge, and APB, test, resets and supply control are on the south edge.
+158.22 x 503.28 um (79,629 um²) with eight hardened tiles (tok_tile, 106.92 x 53.46 um, 5,716 um², 54.6% routed)
+stacked in a column with 7.02 um channels on the switched supply VDD_TOK. The rest of the block, called the top
+(tok_top), stays on VDD. It registers every port, clamps every tile output, keeps each tile's text in a 64x64 two-port
+SRAM and holds the APB registers and the power sequencer. Routed, the block contains 220,797 cells (42,957 placed in
+the top and 22,230 in each tile) and eight SRAMs. The ingest streams enter on the west edge, the descriptor links and
+text ports leave on the east edge, and APB, test, resets and supply control are on the south edge.
 
 What is seen at the ports and registers is specified in *Pyramidpeak-TOK interface*, and the sizes and margins are
 derived in *Pyramidpeak-TOK specification*. This note gives what the chip, the board and the neighbouring blocks must
-provide. Each figure names the run it comes from (see *Runs*), and the figures will be renewed from the final run.
+provide. The figures come from run make-signoff-c, a clean ``make signoff`` of commit b8af4a3 that gives SIGNOFF PASS
+at both levels and again with ``--release``, and the views from run handoff-c, built from its databases. A figure from
+any other run names it (see *Runs*).
 
 Views
 -----
 
 ``make handoff`` builds the views from the final databases of ``make signoff`` into ``build/handoff`` and reads each
 one back in the tool that uses it. ``MANIFEST.tsv`` lists every file with its level, corner or mode, run, commit and
-checksum, and its first lines hold the notes on what a view leaves out.
+checksum, and its first lines hold the notes on what a view leaves out. In run handoff-c, ``make handoff`` on
+make-signoff-c's databases and sign-off's SPEF built every view and read each one back (``handoff PASS``), and the
+manifest lists 44 files.
 
 =========  ==========================================  ===============================================================
 View       Files                                       Corners, modes and contents
@@ -46,9 +51,19 @@ so a reader outside this project needs that helper or the delays as numbers from
 
 The read-back times each Liberty view as a black box and compares its boundary timing with the routed level's own
 at the same corner (``view_compare.tsv``). A view has one delay table for each arc, written from the latest path, so
-its earliest clock-to-output is later than the routed level's. Hold timed on a view is therefore optimistic by that
-difference, and the flat timing of both netlists (``checks/timing``) is what holds it. The views also list the supply
-ports as plain input pins with no ``pg_pin`` group.
+its earliest clock-to-output is later than the routed level's. The largest difference of each view is such an arc
+(handoff-c):
+
+=====  =========================  =========  =========================
+Level  SS                         TT         FF
+=====  =========================  =========  =========================
+tile   37.9 ps (txt_w_valid)      27.0 ps    20.1 ps (desc_valid)
+top    23.4 ps (m_desc_valid)     16.9 ps    12.3 ps
+=====  =========================  =========  =========================
+
+Hold timed on a view is therefore optimistic by up to that difference, and the flat timing of both netlists
+(``checks/timing``) is what holds it. The views also list the supply ports as plain input pins with no ``pg_pin``
+group.
 
 The UPF files are read back by the project's own reader, ``flow/handoff/read_upf.tcl``. OpenROAD's ``read_upf`` is
 not used, because it takes only part of UPF 2.1. It stops at ``upf_version`` and has none of the supply port, supply
@@ -64,14 +79,14 @@ stops the read. It then checks each file against the level's final database:
   the strategy's isolation signal and whose supplies are the strategy's
 
 It does not check ``-location``, the voltages of the port states or the order of the power-down, which the four-state
-power-cycle simulation covers. Both levels pass on make-signoff-b's databases (run handoff-b), and
+power-cycle simulation covers. Both levels pass on make-signoff-c's databases (run handoff-c), and
 ``make handoff-upf-cases`` checks that the reader refuses a misspelt option and wrong tile names.
 
 Pins
 ----
 
 Every signal pin of a stream, link or text port stands level with its own tile's row, so that row i's wires run
-straight across the strip. The tile's rows are 58.32 um apart (a tile and a 6.48 um channel).
+straight across the strip. The tile's rows are 60.48 um apart (a 53.46 um tile and a 7.02 um channel).
 
 ==========  ====  ==================================================================  ===========
 Edge        Pins  Ports                                                               Layers
@@ -113,21 +128,24 @@ clk must run while rst_n is low and while tok_pwr_req is high. The 30 ps setup a
 clock covers its jitter at the pin. The insertion delay from the clk pin is given below as the mean arrival at a
 group of registers. The Liberty views carry the insertion of every corner in their clock-to-output and setup arcs.
 
-=================================  ======================  ===================  ===================
-Insertion from the clk pin         SS                      TT                   FF
-=================================  ======================  ===================  ===================
-top port registers, mean           430.7 ps (eco-b,        not recorded         not recorded
-                                   flat timing)
-tile flops, mean                   433.7 ps (eco-b,        not recorded         not recorded
-                                   flat timing)
-tile clk pin to its own flops      228 ps (tile-route-b)   139 to 180 ps        117 to 155 ps
-                                                           (tile-route-a view)  (tile-route-a view)
-port registers against their mean  66.6 ps (eco-b)         58.7 ps (eco-b)      55.2 ps (eco-b)
-=================================  ======================  ===================  ===================
+=================================  ========  ========  ========
+Insertion from the clk pin         SS        TT        FF
+=================================  ========  ========  ========
+top clock arrival, mean            471 ps    366 ps    307 ps
+tile clk pin to its own flops      217.1 ps  164.7 ps  135.9 ps
+port registers against their mean  29.4 ps   21.4 ps   22.8 ps
+=================================  ========  ========  ========
 
-The last row is the spread of the port registers around their mean, which the specification limits to 50 ps. It is
-over at every corner, so a neighbour's budget should not count on the full 50 ps of margin on the late registers
-(row 6 and 7 ingest slices and the configuration registers on the west tree).
+The top's arrival is sign-off's mean, midway between the early and late arrivals. The tile's is its own sign-off,
+with the specification's BUFx4 driver on the clk pin. The last row is the spread of the port registers around their
+mean, which the specification limits to 50 ps. It is within that at every corner, and none of the 3,956 port
+registers on clk is over. The port registers on pclk stand within 2.1 ps of theirs. The clock slew at TT is 25.3 ps
+in the top and 24.6 ps in the tile, and inside the tile the port skew is 29.3 ps and the clock skew 42.0 ps.
+
+The top's clock trim aims each row's branch at the tile's insertion as the views step measures it, 198.5 ps at SS
+with an ideal edge on the tile's clk pin. Sign-off, with a driver on that pin, reads 217.1 ps, so in flat timing the
+top's port registers come 23.2 ps before the tiles' flops at SS. With the earlier clock tree of run eco-b, flat
+timing put the port registers' mean at 430.7 ps and the tiles' flops' at 433.7 ps.
 
 Port budgets
 ------------
@@ -154,25 +172,41 @@ test_mode and scan_en are static in each mode and are not timed as signals. Insi
 its own budgets: 200 ps outside the tile on every forward path, 750 ps on in_ready, 250 ps on desc_ready, 400 ps on
 idle and rst_n, and four-cycle multicycle paths on the ``cfg_`` ports. The tile's sign-off holds the tile to them.
 The top's sign-off reads only the tile's Liberty view, so it times each boundary path whole and does not check the
-top's share. That share is checked by the port budget lines of flat timing (``checks/timing``), one for each tile
-and pin group in mode func, latest at SS and earliest at FF. On run make-signoff-b's netlists (run flat-budgets-a)
-they fail, so the top does not yet deliver what the tile was signed off with:
+top's share. Flat timing of both netlists (``checks/timing``) times the paths through the tiles and checks that share
+with its port budget lines, one for each tile and pin group in mode func, latest at SS and earliest at FF.
 
-======================  ======  ==============================  =========
-Budget                  Limit   Worst on make-signoff-b         Margin
-======================  ======  ==============================  =========
-forward inputs          200 ps  u_tile_1 in_valid, 260.4 ps     -60.4 ps
-scan_in, mode func      200 ps  u_tile_7, 651.3 ps              -451.3 ps
-desc_ready              250 ps  u_tile_4, 340.0 ps              -90.0 ps
-rst_n                   400 ps  u_tile_5, 281.9 ps              +118.1 ps
-forward outputs         200 ps  u_tile_4 txt_w_valid, 205.7 ps  -5.7 ps
-in_ready                750 ps  u_tile_7, 303.3 ps              +446.7 ps
-idle                    400 ps  u_tile_0, 732.5 ps              -332.5 ps
-inputs, minimum at FF   0 ps    u_tile_7 in_data, -7.9 ps       -7.9 ps
-scan_in, minimum at FF  0 ps    u_tile_0, -27.8 ps              -27.8 ps
-======================  ======  ==============================  =========
+=====================  =========  ========  ============================================
+Timing                 Setup, SS  Hold, FF  Note
+=====================  =========  ========  ============================================
+tok_tile sign-off      +3.9 ps    +10.8 ps
+tok_top sign-off       +24.2 ps   +1.9 ps
+flat, both netlists    -15.9 ps   +1.9 ps   setup misses on 28 endpoints in mode func
+=====================  =========  ========  ============================================
 
-The causes and the lines of each tile are in ``runs/flat_budgets.rst``.
+Shift meets setup and hold at both levels and in flat timing. The 28 flat setup misses are all in tile 3's
+descriptor skid. Their paths start at the row's clamp flop ``row[3].live``, which gates desc_ready in the top, and
+they are where the top's share of desc_ready runs over. The budget lines fail at both corners, so the top does not
+yet deliver what the tile was signed off with:
+
+======================  ======  =======================================
+Budget                  Limit   Top's share in make-signoff-c
+======================  ======  =======================================
+forward inputs          200 ps  over on in_valid
+scan_in, mode func      200 ps  over on the feed-through
+desc_ready              250 ps  354.9 ps at u_tile_3, 104.9 ps over
+rst_n                   400 ps  within
+forward outputs         200 ps  within
+in_ready                750 ps  within
+idle                    400 ps  773.4 ps, 373.4 ps over
+inputs, minimum at FF   0 ps    -14.7 ps on ingest and scan_in
+======================  ======  =======================================
+
+The top gates in_valid with the same clamp flop as desc_ready. The idle path runs through its clamp to the register
+block and still meets flat setup. Each tile's scan_in comes from a block port that already has its 200 ps input delay
+in mode func and then runs along the column, and it is never captured while scan_en is 0. At FF the ingest and scan
+data arrive early because the top's port registers come 23.2 ps before the tiles' flops (see Clocks).
+``runs/make_signoff.rst`` gives the failing path of make-signoff-c, and ``runs/flat_budgets.rst`` the lines of every
+tile as they stood in make-signoff-b (run flat-budgets-a).
 
 Power domains
 -------------
@@ -209,17 +243,30 @@ The east column stands right above the SRAMs.
 =======  =====  ===========================================  ================================
 Net      Bumps  Positions (x, y in um)                       Current at 1.25 x dense power
 =======  =====  ===========================================  ================================
-VDD      10     x = 2 at y = 26, 126 ... 426,                172 mA, 17.2 mA a bump
+VDD      10     x = 2 at y = 26, 126 ... 426,                174 mA, 17.4 mA a bump
                 x = 152 at y = 76, 176 ... 476
 VDD_TOK  10     x = 52 at y = 76, 176 ... 476,               65 mA, 6.5 mA a bump
                 x = 102 at y = 26, 126 ... 426
-VSS      20     x = 2 and 102 at y = 76, 176 ... 476,        238 mA, 11.9 mA a bump
+VSS      20     x = 2 and 102 at y = 76, 176 ... 476,        239 mA, 12.0 mA a bump
                 x = 52 and 152 at y = 26, 126 ... 426
 =======  =====  ===========================================  ================================
 
-The currents follow from the power of the dense-token workload at 0.63 V: 119.7 mW in all (eco-b), of which each
-tile takes 4.12 mW (tile-route-b) on VDD_TOK and the top the remaining 86.8 mW on VDD, with each SRAM counted at
-7.5 mW as below. A bump's own share is an average, and the bumps nearest the SRAMs carry more.
+Each current is 1.25 times the net's share of sign-off's power on the bench's dense-token workload in
+make-signoff-c, divided by 0.63 V:
+
+===========================  =======  ========
+Power, bench workload        Supply   Power
+===========================  =======  ========
+block in all                          120.7 mW
+eight tiles                  VDD_TOK  32.8 mW
+the rest of the top          VDD      87.9 mW
+eight SRAMs, of the rest              60.1 mW
+clock, of the rest                    14.3 mW
+===========================  =======  ========
+
+The tiles and SRAMs are the top's macros, 92.8 mW in all as the top's sign-off counts them, and each SRAM counts
+7.5 mW as explained below. The tile's own sign-off gives 4.10 mW a tile, of which its clock takes 1.95 mW. A bump's
+own share is an average, and the bumps nearest the SRAMs carry more.
 
 Each bump lands on a 16 um pad, and the drop analysis feeds it at every M9 strap of its net under the pad, three
 points a strap, from ``signoff/tok_top.bumps.toml``. The array is the chip's, so the pads of the west and east columns
@@ -245,21 +292,20 @@ that is 2.4% at the dense-token power, where sign-off measures it. A tile's drop
 VSS, so the 2.4% is shared out as 0.4% for the tile and 2.0% for the top. The drops are counted from the bumps, so
 the package and the board are outside them.
 
-=======  ==================  ==========================  ==================  ===============
-Net      Tile, share 0.4%    Top, share 2.0% (top-ir-p)  Both levels         At 1.25 x
-         (make-signoff-b)
-=======  ==================  ==========================  ==================  ===============
-VDD_TOK  0.21%               0.85%                       1.06% at most       1.33% at most
-VSS      0.21%               1.80% (row 7's SRAM)        2.01% at most       2.51% at most
-VDD      (not in the tile)   1.81% (row 0's SRAM)        1.81%               2.26%
-=======  ==================  ==========================  ==================  ===============
+=======  ==================  ==================================  =============  =============
+Net      Tile, share 0.4%    Top, share 2.0%                     Both levels    At 1.25 x
+=======  ==================  ==================================  =============  =============
+VDD_TOK  0.21%               0.85% (5.94 mV at u_tile_3)         1.06% at most  1.33% at most
+VSS      0.21%               1.80% (12.6 mV at row 7's SRAM)     2.01% at most  2.51% at most
+VDD      (not in the tile)   1.81% (12.7 mV at row 0's SRAM)     1.81%          2.26%
+=======  ==================  ==================================  =============  =============
 
-Every net is within its share and within the requirement's 3% at 1.25 times the power. The sums are bounds, since
-the worst points of the two levels need not coincide, and the top's worst VSS point is at the row 7 SRAM in the east
-strip, not under a tile. Run top-ir-p is sign-off's own power and ir checks on make-signoff-b's routed database with
-the grid rebuilt from the committed script. Placement and routing are make-signoff-b's, and a full rebuild with this
-grid has not been run. With each SRAM at the requirements' 2 mW, the screen on the same grid reads VDD 0.98% and VSS
-0.94% (run top-ir-q). That is a development estimate, not a sign-off figure.
+The tile's worst point drops 1.45 mV. Every net is within its share and within the requirement's 3% at 1.25 times the
+power. The sums are bounds, since the worst points of the two levels need not coincide, and the top's worst VSS point
+is at the row 7 SRAM in the east strip, not under a tile. The drops are sign-off's ir check in make-signoff-c, the
+first full rebuild with the present grid. With each SRAM at the requirements' 2 mW, a screen of the same grid on
+make-signoff-b's routed database reads VDD 0.98% and VSS 0.94% (run top-ir-q). That is a development estimate, not a
+sign-off figure.
 
 Power sequence
 --------------
@@ -292,6 +338,10 @@ A requested power-down completes only after every descriptor of the closed recor
 descriptor neighbour must keep accepting while the block powers down. Beats in flight at an unrequested loss are lost,
 and each link delivers an in-order prefix of its descriptors.
 
+The four-state power-cycle simulation on the final netlists passes in 166 s. It drops VDD_TOK mid-stream with the tile
+state forced unknown, and every top output and register stays known. Before the loss 50 descriptors come out in model
+order, and after power and reset are restored 139 more match the model.
+
 ================================================  ==========================================================
 Board timing                                      Requirement
 ================================================  ==========================================================
@@ -320,14 +370,14 @@ domain, and no chain ends on a synchronizer's first stage. The SRAMs are not sca
 ====================  ======  ==================  =====  =======  ===================================
 Chains                Count   scan_in, scan_out   Clock  Domain   Flops a chain
 ====================  ======  ==================  =====  =======  ===================================
-tile i (0 to 7)       6 each  [6i+5:6i]           clk    PD_TOK   405 or 406 (tile-route-b)
-top                   12      [59:48]             clk    PD_TOP   628 or 629 (eco-b)
-top                   1       [60]                pclk   PD_TOP   90 (eco-b)
+tile i (0 to 7)       6 each  [6i+5:6i]           clk    PD_TOK   405 or 406
+top                   12      [59:48]             clk    PD_TOP   628 or 629
+top                   1       [60]                pclk   PD_TOP   90
 ====================  ======  ==================  =====  =======  ===================================
 
-A full load takes 629 shift cycles, 6.29 us at 100 MHz. The scan flops (SDFH) have only a QN output, so every chain
-inverts from flop to flop, which the shift simulation accounts for. The tiles' scan outputs pass clamps that only
-test_mode opens, so they read 0 in function mode.
+The shift simulation passes through every chain at both levels. A full load takes 629 shift cycles, 6.29 us at
+100 MHz. The scan flops (SDFH) have only a QN output, so every chain inverts from flop to flop, which the shift
+simulation accounts for. The tiles' scan outputs pass clamps that only test_mode opens, so they read 0 in function mode.
 
 Shift needs the tiles powered. test_mode opens every clamp and clock gate and holds tok_pwr_req at 1, so the regulator
 must keep VDD_TOK on and tok_pwr_good high for as long as test_mode is 1. The protocol is:
@@ -350,7 +400,7 @@ These figures rest on an estimate and will move when the estimate is replaced:
   its typical ones. Sign-off derates its cells 10% each way to cover this.
 - Each SRAM counts 7.5 mW in the power and drop figures, 5.5 mW from its typical-only Liberty and 2 mW added by the
   limits, where the requirements' estimate is 2 mW.
-- Each bump is modelled as a 16 um pad fed at every M9 strap of its net under it, three points a strap. On the grid
-  of run top-route-n, feeding nine points a strap read VDD 2.00% and VSS 2.20%, so the pad model was not what held the
-  drop up there.
+- Each bump is modelled as a 16 um pad fed at every M9 strap of its net under it, three points a strap. On the earlier
+  grid of run top-route-n, feeding nine points a strap read VDD 2.00% and VSS 2.20%, so the pad model was not what
+  held the drop up there.
 - The currents above come from the bench's dense-token workload and leave out the package and board.
