@@ -144,8 +144,7 @@ in the top and 24.6 ps in the tile, and inside the tile the port skew is 29.3 ps
 
 The top's clock trim aims each row's branch at the tile's insertion as the views step measures it, 198.5 ps at SS
 with an ideal edge on the tile's clk pin. Sign-off, with a driver on that pin, reads 217.1 ps, so in flat timing the
-top's port registers come 23.2 ps before the tiles' flops at SS. With the earlier clock tree of run eco-b, flat
-timing put the port registers' mean at 430.7 ps and the tiles' flops' at 433.7 ps.
+top's port registers come 23.2 ps before the tiles' flops at SS.
 
 Port budgets
 ------------
