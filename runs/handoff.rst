@@ -27,16 +27,16 @@ Each Liberty view was timed as a black box and compared with the routed level at
 every view is the earliest clock-to-output of one port group, because a view keeps one table for each arc, written
 from the latest path. Setup and hold requirements agree within 1 ps.
 
-======  =====  ================  ===============  =============  ============
-Level   Corner Port group        View (ps)        Routed (ps)    Difference
-======  =====  ================  ===============  =============  ============
-tile    SS     txt_w_valid       455.3            417.4          37.9 ps
-tile    TT     txt_w_valid       336.2            309.2          27.0 ps
-tile    FF     desc_valid        256.7            236.6          20.1 ps
-top     SS     m_desc_valid      616.5            592.5          24.0 ps
-top     TT     m_desc_valid      468.3            451.9          16.4 ps
-top     FF     m_desc_valid      382.5            370.0          12.5 ps
-======  =====  ================  ===============  =============  ============
+======  ======  ================  ===============  =============  ============
+Level   Corner  Port group        View (ps)        Routed (ps)    Difference
+======  ======  ================  ===============  =============  ============
+tile    SS      txt_w_valid       455.3            417.4          37.9 ps
+tile    TT      txt_w_valid       336.2            309.2          27.0 ps
+tile    FF      desc_valid        256.7            236.6          20.1 ps
+top     SS      m_desc_valid      616.5            592.5          24.0 ps
+top     TT      m_desc_valid      468.3            451.9          16.4 ps
+top     FF      m_desc_valid      382.5            370.0          12.5 ps
+======  ======  ================  ===============  =============  ============
 
 Hold timed on a view is therefore optimistic by up to 20.1 ps at FF for the tile, which is why flat timing of both
 netlists, not the top's sign-off on the tile's view, is the reference across the tile edge (in run eco-b the top's
@@ -131,16 +131,16 @@ files::
   compare: PASS
   handoff PASS: build/handoff/MANIFEST.tsv
 
-======  =====  ================  ===============  =============  ============
-Level   Corner Port group        View (ps)        Routed (ps)    Difference
-======  =====  ================  ===============  =============  ============
-tile    SS     txt_w_valid       455.3            417.4          37.9 ps
-tile    TT     txt_w_valid       336.2            309.2          27.0 ps
-tile    FF     desc_valid        256.7            236.6          20.1 ps
-top     SS     m_desc_valid      619.0            595.6          23.4 ps
-top     TT     m_desc_valid      475.4            458.5          16.9 ps
-top     FF     m_desc_valid      391.6            379.3          12.3 ps
-======  =====  ================  ===============  =============  ============
+======  ======  ================  ===============  =============  ============
+Level   Corner  Port group        View (ps)        Routed (ps)    Difference
+======  ======  ================  ===============  =============  ============
+tile    SS      txt_w_valid       455.3            417.4          37.9 ps
+tile    TT      txt_w_valid       336.2            309.2          27.0 ps
+tile    FF      desc_valid        256.7            236.6          20.1 ps
+top     SS      m_desc_valid      619.0            595.6          23.4 ps
+top     TT      m_desc_valid      475.4            458.5          16.9 ps
+top     FF      m_desc_valid      391.6            379.3          12.3 ps
+======  ======  ================  ===============  =============  ============
 
 The tile is the same as in make-signoff-b, so its differences are too. As before, each largest difference is the
 earliest clock-to-output of one port group, which a view writes from the latest path. The manifest notes that the
