@@ -26,12 +26,13 @@ set outside [at_mean_arrival clk]
 # on the other. Outside the tile such a path is the top's flop (60), one clamp or
 # gate (25), the channel wire with a repeater (40) and the skew between the top's
 # registers and ours (75), so 200 is given to the top and the rest of the period
-# to the tile.
+# to the tile. The top's registers may clock up to 30 ps before our mean, the
+# port skew it is held to, so inputs get a minimum of -30.
 
 # ingest, west
 set ingest_inputs [get_ports {in_valid in_data* in_keep* in_last in_forced}]
 set_input_delay {*}$outside -max 200 $ingest_inputs
-set_input_delay {*}$outside -min 0 $ingest_inputs
+set_input_delay {*}$outside -min -30 $ingest_inputs
 
 # in_ready leaves a flop here and drives the ingest slice's pop logic in the top
 # directly, through its clamp: 1000 - 30 - 750 leaves 220 for the flop and the
@@ -44,13 +45,13 @@ set descriptor_outputs [get_ports {desc_valid desc_data* desc_keep*}]
 set_output_delay {*}$outside -max 200 $descriptor_outputs
 set_output_delay {*}$outside -min 0 $descriptor_outputs
 
-# desc_ready is the descriptor slice's ready flop, gated once in the top, and
-# runs straight into the skid's pop and occupancy logic: 250 outside leaves 720.
+# desc_ready is the descriptor slice's ready flop in the top, and runs straight
+# into the skid's pop and occupancy logic: 250 outside leaves 720.
 set_input_delay {*}$outside -max 250 [get_ports desc_ready]
-set_input_delay {*}$outside -min 0 [get_ports desc_ready]
+set_input_delay {*}$outside -min -30 [get_ports desc_ready]
 
 set_input_delay {*}$outside -max 200 [get_ports acc_valid]
-set_input_delay {*}$outside -min 0 [get_ports acc_valid]
+set_input_delay {*}$outside -min -30 [get_ports acc_valid]
 
 # text write, east
 set text_outputs [get_ports {txt_w_valid txt_w_entry* txt_w_data*}]
@@ -58,20 +59,22 @@ set_output_delay {*}$outside -max 200 $text_outputs
 set_output_delay {*}$outside -min 0 $text_outputs
 
 # status
-# idle may travel to the south strip before the top registers it, so it gets 400.
-set_output_delay {*}$outside -max 400 [get_ports idle]
+# idle passes the clamp and the drained logic to the configuration registers'
+# write acceptance, up to 500 um away in the south strip, within the cycle, so
+# the top gets 800 and the flop here 170.
+set_output_delay {*}$outside -max 800 [get_ports idle]
 set_output_delay {*}$outside -min 0 [get_ports idle]
 
 # reset, south
 # The tile reset comes from the sequencer in the south strip, up to 500 um away,
 # so the top gets 400 and the reset tree inside gets 570.
 set_input_delay {*}$outside -max 400 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min -30 [get_ports rst_n]
 
 # configuration, south
 set configuration_inputs [get_ports cfg_*]
 set_input_delay {*}$outside -max 200 $configuration_inputs
-set_input_delay {*}$outside -min 0 $configuration_inputs
+set_input_delay {*}$outside -min -30 $configuration_inputs
 # Configuration is quasi-static: tok_tile asserts that cfg_ does not change while
 # any front stage holds a window, nor in the cycles before one enters
 # classification (the cfg_changed and cfg_recent checks), and the top refuses
@@ -81,10 +84,12 @@ set_multicycle_path -hold 3 -from $configuration_inputs
 
 # scan ports
 # Scan data means nothing while scan_en is 0, but each chain ends on a flop
-# whose output reaches scan_out, so the ports get the forward budget.
+# whose output reaches scan_out, so the outputs get the forward budget. The
+# inputs come from the top's scan ports on the south edge, up to 500 um away,
+# and reach only scan flops' SI pins, so they get 750.
 set scan_inputs [get_ports scan_in*]
-set_input_delay {*}$outside -max 200 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+set_input_delay {*}$outside -max 750 $scan_inputs
+set_input_delay {*}$outside -min -30 $scan_inputs
 set scan_outputs [get_ports scan_out*]
 set_output_delay {*}$outside -max 200 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs

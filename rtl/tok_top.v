@@ -213,8 +213,9 @@ module tok_top (
   generate
     for (i = 0; i < 8; i = i + 1) begin : row
       // The sequencer sits in the south strip, up to 500 um from the top tile,
-      // so its tile_up flop is copied at each row. Reset, clamps and the input
-      // gates of a tile all follow this one copy, so they still change together.
+      // so its tile_up flop is copied at each row. Reset and clamps of a tile
+      // follow this copy. The input gates take tile_up on the same edge from
+      // flops beside them, so all of them still change together.
       reg live;
 
       always @(posedge clk) begin
@@ -251,7 +252,20 @@ module tok_top (
       assign port_fire[i] = s_axis_tvalid[i] & ingest_ready[i];
 
       // a closed tile sees no window
-      assign tile_in_valid[i] = ingest_valid[i] & tile_open[i];
+      // The in_valid gate sits by the tile's west pins, across the tile from
+      // the clamps, so it has its own copy of the clamp flop. The copy resets
+      // with the slice and differs from live only while the slice is empty.
+      reg in_open;
+
+      always @(posedge clk) begin
+        if (!(core_rst_n & ~flush)) begin
+          in_open <= 1'b0;
+        end else begin
+          in_open <= tile_up[i];
+        end
+      end
+
+      assign tile_in_valid[i] = ingest_valid[i] & (in_open | test_mode);
       assign tile_in_data[64*i +: 64] = ingest_data[63:0];
       assign tile_in_keep[8*i +: 8] = ingest_data[71:64];
       assign tile_in_last[i] = ingest_data[72];
@@ -296,7 +310,7 @@ module tok_top (
         .clk(clk),
         .rst_n(core_rst_n),
         .test_mode(test_mode),
-        .s_enable(1'b1),
+        .s_enable(tile_up[i] | test_mode),
         .s_valid(desc_valid_clamped),
         .s_ready(desc_slice_ready),
         .s_data({desc_keep_clamped, desc_data_clamped}),
@@ -307,8 +321,18 @@ module tok_top (
         .m_data({m_desc_keep[4*i +: 4], m_desc_data[256*i +: 256]})
       );
 
-      assign tile_desc_ready[i] = desc_slice_ready & tile_open[i];
+      // The slice's ready flop is enabled by tile_up, so it is low whenever
+      // the clamp flop is, and drives the tile's pin with no gate behind it.
+      assign tile_desc_ready[i] = desc_slice_ready;
       assign desc_accept[i] = m_desc_valid[i] & m_desc_ready[i];
+
+      // gates against the clamp flop
+      always @(posedge clk) begin
+        if (core_rst_n && !test_mode) begin
+          assert (!desc_slice_ready || live);
+          assert (!ingest_valid[i] || in_open == live);
+        end
+      end
 
       // accepted beats back to the tile
       reg acc_valid;

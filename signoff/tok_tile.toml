@@ -37,28 +37,33 @@ output_ns = [0.0, 0.75]
 [[timing.port]]
 name = "desc_ready"
 modes = ["func"]
-input_ns = [0.0, 0.25]
+input_ns = [-0.03, 0.25]
 
 [[timing.port]]
 name = "idle"
 modes = ["func"]
-output_ns = [0.0, 0.4]
+output_ns = [0.0, 0.8]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [-0.03, 0.4]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [-0.03, 0.75]
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.2]
+input_ns = [-0.03, 0.2]
 output_ns = [0.0, 0.2]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [-0.03, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]

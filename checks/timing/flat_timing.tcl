@@ -404,8 +404,10 @@ if {$mode eq "func" && $corner in {SS FF}} {
     set uncertainty 0
   }
 
-  # budgets of signoff/tok_tile.toml, 200 on every other port
-  set limits {desc_ready 250 rst_n 400 in_ready 750 idle 400}
+  # budgets of signoff/tok_tile.toml, 200 on every other port, and a minimum
+  # of -30 on every input
+  set limits {desc_ready 250 rst_n 400 in_ready 750 idle 800 scan_in 750}
+  set least -30
   set worst {}
   foreach tile [lsort -dictionary [dict keys $flop_means]] {
     if {![dict exists $flop_means $tile clk]} {
@@ -441,9 +443,9 @@ if {$mode eq "func" && $corner in {SS FF}} {
         set margin [expr {$limit - $figure}]
       } else {
         lassign [lindex $pins 0] figure name direction
-        set limit 0
+        set limit $least
         set kind inputs
-        set margin $figure
+        set margin [expr {$figure - $least}]
       }
       puts [string trimright [format "  %-8s  %-12s %-6s %7.1f ps  %s %3d  %-14s  %s" \
         $tile $group $direction $figure $side $limit $name [expr {$margin < 0 ? "over" : ""}]]]
@@ -451,7 +453,7 @@ if {$mode eq "func" && $corner in {SS FF}} {
     }
   }
 
-  set kinds [expr {$side eq "max" ? {inputs desc_ready rst_n outputs in_ready idle} : {inputs}}]
+  set kinds [expr {$side eq "max" ? {inputs desc_ready rst_n scan_in outputs in_ready idle} : {inputs}}]
   foreach kind $kinds {
     if {![dict exists $worst $kind]} {
       verdict 0 "$kind: no timed pin"
