@@ -105,7 +105,7 @@ hold-off and the gated in_valid and desc_ready.
      - A tile leaves reset while its clamps are still closed. It sees in_valid high from the ingest slice, whose ready
        is clamped to 0, and takes the same held beat in several cycles.
      - high
-     - in_valid and desc_ready into a tile are gated with its clamps and released in the same cycle as its reset.
+     - in_valid and desc_ready into a tile are closed with its clamps and released in the same cycle as its reset.
      - power and loss runs with beats waiting in the ingest slices; every descriptor compared once.
    * - 13
      - Clamps closed asynchronously by the raw tok_pwr_good close at different times across about 340 gates per tile.

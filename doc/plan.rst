@@ -254,9 +254,11 @@ no switch cell exists because the regulator switches VDD_TOK off chip.
 Each clamp is a tok_clamp of AND2 gates placed next to the tile pins it serves, so most stand in the east strip and the
 one for in_ready in the west strip. Every tile output is clamped. Each tile's clamp enable (``tile_open[i]``) comes from
 one flop at the tile's row, a copy of the sequencer's tile_up flop taken one cycle later, because the sequencer stands
-up to 500 um away in the south strip. The same row flop drives the tile's reset and gates in_valid and desc_ready into
-the tile, so the tile cannot take a held beat again and again while it leaves reset. On a loss all eight sequencer flops
-clear on the same edge and all eight row flops on the next. The clamp enable net fans out to about 340 gates per tile,
+up to 500 um away in the south strip. The same row flop drives the tile's reset. in_valid and desc_ready into the tile
+are closed on the same edge by two flops that also take tile_up: the descriptor slice's ready flop, which tile_up
+enables, and a copy of the row flop beside the ingest slice, which gates in_valid. The tile therefore cannot take a held
+beat again and again while it leaves reset, and neither input crosses the tile from the clamp flop. On a loss all eight
+sequencer flops clear on the same edge and all eight row flops on the next. The clamp enable net fans out to about 340 gates per tile,
 and it is timed as an ordinary path within one cycle. While test_mode is 1 the enable is forced open and tok_pwr_req is
 forced high. The scan outputs have a clamp of their own that only test_mode opens, because a tile chain may end on a
 flop without reset and scan_out has no meaning in mode func.

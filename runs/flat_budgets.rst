@@ -140,3 +140,27 @@ and the session fails with them::
   flat_timing SS func: FAIL (7)
 
 The FF session was not repeated with a tighter minimum, because its line already fails on the real data.
+
+flat-budgets-b
+--------------
+
+The tile's budgets were then set from what the top delivers: 800 ps on idle, 750 ps on scan_in in mode func, and a
+minimum of -30 ps on every input, which is the port skew that sign-off allows the top's registers. The same budgets
+went into ``flat_timing.tcl``. Run on make-signoff-c's databases (5ed8684's check, SS and FF, mode func, 4 threads),
+only the lines that the RTL change of 5ed8684 is aimed at still fail::
+
+    FAIL  setup worst slack -15.9 ps, total -176.3 ps over 28 endpoints (0 at least)
+    FAIL  inputs, max 200 ps: 265.4 ps at u_tile_1/in_valid, margin -65.4 ps, 8 of 48 groups over
+    FAIL  desc_ready, max 250 ps: 354.9 ps at u_tile_3/desc_ready, margin -104.9 ps, 8 of 8 groups over
+    pass  scan_in, max 750 ps: 642.2 ps at u_tile_7/scan_in[1], margin 107.8 ps, 0 of 8 groups over
+    pass  idle, max 800 ps: 773.4 ps at u_tile_5/idle, margin 26.6 ps, 0 of 8 groups over
+    pass  inputs, min -30 ps: -14.7 ps at u_tile_0/scan_in[2], margin 15.3 ps, 0 of 72 groups over
+  flat_timing SS func: FAIL (3)
+  flat_timing FF func: PASS
+
+Both remaining input misses start at the row's clamp flop, clocked 520 to 530 ps at SS, 40 to 75 ps after the tile's
+flops that capture them, and placed in the west strip beside the tile's in_valid and rst_n pins. To u_tile_3's
+desc_ready it drives an inverter, a buffer and a 112 um wire across the tile (85 ps for the repeater alone) to the OA21
+gate at the east pins. To u_tile_1's in_valid, QN alone takes 96 ps under its fanout of four. The RTL now drives
+desc_ready straight from the descriptor slice's ready flop, and gates in_valid with a copy of the clamp flop that
+stands beside the ingest slice.
