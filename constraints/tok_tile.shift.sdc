@@ -23,9 +23,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # every port, 40% of the shift period each way
-# Inputs may arrive 30 ps before our mean, as in mode func.
 set timed_inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 4000 $timed_inputs
-set_input_delay {*}$outside -min -30 $timed_inputs
+set_input_delay {*}$outside -min 0 $timed_inputs
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

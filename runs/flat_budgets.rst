@@ -164,3 +164,8 @@ desc_ready it drives an inverter, a buffer and a 112 um wire across the tile (85
 gate at the east pins. To u_tile_1's in_valid, QN alone takes 96 ps under its fanout of four. The RTL now drives
 desc_ready straight from the descriptor slice's ready flop, and gates in_valid with a copy of the clamp flop that
 stands beside the ingest slice.
+
+The tile routed with these budgets (run make-signoff-d) missed hold by 28.8 ps at FF in both modes, on six scan_in
+paths to SI pins, which the flow's repair had left at +1.5 ps in its own estimate. scan_in therefore keeps its
+make-signoff-c budgets (200 ps, minimum 0), and the flat check leaves it out of the budget lines in mode func, since no
+flop takes SI data while scan_en is 0. Its paths are still timed flat in both modes.

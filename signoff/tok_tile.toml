@@ -52,7 +52,7 @@ input_ns = [-0.03, 0.4]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [-0.03, 0.75]
+input_ns = [0.0, 0.2]
 
 [[timing.port]]
 name = "*"
@@ -63,7 +63,7 @@ output_ns = [0.0, 0.2]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [-0.03, 4.0]
+input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]

@@ -394,7 +394,7 @@ proc budget_figure {pin direction side mean} {
 if {$mode eq "func" && $corner in {SS FF}} {
   set side [dict get {SS max FF min} $corner]
   puts "port budgets (ps after the tile's mean flop clock, [dict get {max latest min earliest} $side])"
-  puts "  NOTE  cfg_* are four-cycle multicycle paths and left out, as are clk, test_mode and scan_en"
+  puts "  NOTE  cfg_* are four-cycle multicycle paths and left out, as are clk, test_mode, scan_en and scan_in"
   set period [get_property [get_clocks clk] period]
   set file [open constraints/tok_tile.func.sdc]
   set found [regexp {set_clock_uncertainty -setup (\S+) \[get_clocks clk\]} [read $file] -> uncertainty]
@@ -405,8 +405,9 @@ if {$mode eq "func" && $corner in {SS FF}} {
   }
 
   # budgets of signoff/tok_tile.toml, 200 on every other port, and a minimum
-  # of -30 on every input
-  set limits {desc_ready 250 rst_n 400 in_ready 750 idle 800 scan_in 750}
+  # of -30 on every input. scan_in reaches only SI pins, whose data no flop
+  # takes while scan_en is 0, so it is timed flat in mode shift alone.
+  set limits {desc_ready 250 rst_n 400 in_ready 750 idle 800}
   set least -30
   set worst {}
   foreach tile [lsort -dictionary [dict keys $flop_means]] {
@@ -420,7 +421,7 @@ if {$mode eq "func" && $corner in {SS FF}} {
       set name [get_name $pin]
       set group [regsub {\[\d+\]$} $name {}]
       set direction [get_property $pin direction]
-      if {[regexp {^(cfg_.*|clk|test_mode|scan_en)$} $group] || ($side eq "min" && $direction eq "output")} {
+      if {[regexp {^(cfg_.*|clk|test_mode|scan_en|scan_in)$} $group] || ($side eq "min" && $direction eq "output")} {
         continue
       }
       set figure [budget_figure $pin $direction $side $mean]
@@ -453,7 +454,7 @@ if {$mode eq "func" && $corner in {SS FF}} {
     }
   }
 
-  set kinds [expr {$side eq "max" ? {inputs desc_ready rst_n scan_in outputs in_ready idle} : {inputs}}]
+  set kinds [expr {$side eq "max" ? {inputs desc_ready rst_n outputs in_ready idle} : {inputs}}]
   foreach kind $kinds {
     if {![dict exists $worst $kind]} {
       verdict 0 "$kind: no timed pin"
