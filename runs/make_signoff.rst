@@ -179,3 +179,71 @@ tiles' flops at SS: the clock trim aims at the tile's insertion as its views ste
 edge on the tile's clk pin), where sign-off, with the specification's driver on that pin, reads 217.1 ps. What is left
 is to set the tile's budgets and the trim's target from what the top delivers, to drive desc_ready's and in_valid's
 gates from a flop beside the tile's east and west pins, and to close the tile against the new budgets.
+
+make-signoff-d
+--------------
+
+A clean clone of commit 5ed8684 ran ``make signoff`` (``SIGNOFF_CORES`` 8) in 148 minutes, sharing the machine with
+other runs for most of it. It is the first run with desc_ready driven straight from the descriptor slice's ready flop
+and in_valid gated by a copy of the clamp flop beside the ingest slice. Last lines of the logs::
+
+  SIGNOFF FAIL tok_tile (not signed off): 25 passed; failed: slack; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF FAIL tok_top (not signed off): 26 passed; failed: electrical, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+  check_floorplan tok_tile: PASS
+  check_floorplan tok_top: PASS
+  flat_timing SS func: FAIL (2)
+  SCAN SHIFT PASS
+  FOUR-STATE PASS in 209 s
+
+The tile missed hold by 28.8 ps at FF in both modes on six scan_in paths to SI pins, because the commit gave scan_in a
+minimum input delay of -30 ps (see ``runs/flat_budgets.rst``). Commit 0b48f7a set it back to 0. The top missed the
+slew limit on one net, the 97-load select of row 3's descriptor slice (``row[3].u_desc_slice/net8473``), driven by a
+BUFx10 at 138.6 ps and reaching its loads at up to 343.6 ps against 320 ps in sign-off's SS extraction, where the
+net's wire holds only 12 fF. The flow had repaired slew at global route to 70% of the limit, so the routed wire's
+resistance is what put it over. Top setup and hold met (+20.8 ps, +4.2 ps).
+
+Flat timing shows the effect of the RTL change. The desc_ready figures fell from 260.6 to 354.9 ps to 88.6 to 134.7 ps
+(limit 250), and the setup miss in tile 3's skid is gone. Two endpoints still miss at SS in mode func, by 4.9 ps and
+3.1 ps: ``u_tile_0/in_ready`` from the ingest slice's m_valid through the in_valid gate, and row 7's ingest s_ready
+from the tile's in_ready. The in_valid figures stay over their 200 ps in six tiles (175.0 to 265.8 ps). Their paths
+now start at the ingest slice's m_valid, clocked 549.7 ps at SS, 84 ps after the capturing flop in u_tile_0, and pass
+an INVx1 with four loads (73 ps at a 120 ps slew) before the gate. idle needs 781.9 ps of its 800, and the earliest
+input at FF arrives 9.2 ps before the tile's mean (limit -30). Shift passes at SS and FF, with FF hold +4.2 ps.
+
+make-signoff-e
+--------------
+
+A clean clone of commit 0b48f7a (scan_in back to its 200 ps and 0 ps budgets) ran ``make signoff`` (``SIGNOFF_CORES``
+7) in 173 minutes, sharing the machine with make-signoff-d for its first hour. Last lines of the logs::
+
+  SIGNOFF FAIL tok_tile (not signed off): 25 passed; failed: electrical; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF FAIL tok_top (not signed off): 27 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+  check_floorplan tok_tile: PASS
+  check_floorplan tok_top: PASS
+  flat_timing SS func: FAIL (3)
+  flat_timing SS shift: PASS
+  flat_timing FF func: PASS
+  flat_timing FF shift: PASS
+  SCAN SHIFT PASS
+  FOUR-STATE PASS in 226 s
+
+The tile met setup (+12.4 ps) and hold (+9.4 ps) but missed the slew limit at FF by 0.8 ps on 8 pins of one net in the
+skid (``u_skid/_7777_/A`` at 320.8 ps against 320). The top's own items all pass (setup +25.9 ps, hold +6.0 ps, power
+121.7 mW); it fails only ``levels``, because the tile's report says FAIL. The slew net of make-signoff-d did not recur.
+No ECO was run on this tile, and ``signoff run --release`` was started on both levels and stopped unfinished.
+
+Flat timing in mode func at SS:
+
+==========================  ===================  ===================  ===================
+Line                        make-signoff-c       make-signoff-d       make-signoff-e
+==========================  ===================  ===================  ===================
+setup                       -15.9 ps, 28 ends    -4.9 ps, 2 ends      -10.6 ps, 2 ends
+desc_ready (limit 250)      354.9 ps             134.7 ps             133.8 ps
+in_valid (limit 200)        265.4 ps             265.8 ps             243.3 ps
+idle (limit 800)            773.4 ps             781.9 ps             803.6 ps
+earliest input at FF (-30)  -14.7 ps             -9.2 ps              -14.0 ps
+==========================  ===================  ===================  ===================
+
+Both setup misses end at a tile's in_ready flop (u_tile_0 -10.6 ps, u_tile_6 -4.2 ps) and start at the ingest slice's
+m_valid, through the in_valid gate. The next step is that path: the m_valid flop is clocked 80 ps after the tile's
+capturing flop and drives the gate through an INVx1 with four loads.
