@@ -532,3 +532,43 @@ the placed database.
      -
      - 44 files; largest view difference 37.9 ps (tile, SS)
      - ``handoff.rst``
+   * - make-signoff-d
+     - tok_tile
+     - clean make signoff of 5ed8684, whole signoff (FAIL: hold on six scan_in paths, minimum input delay -30 ps)
+     - +2.0
+     - 0
+     - -28.8
+     - 0
+     - 0
+     - six hold misses; scan_in budget set back in 0b48f7a
+     - ``make_signoff.rst``
+   * - make-signoff-d
+     - tok_top
+     - clean make signoff of 5ed8684, whole signoff (FAIL: slew on one descriptor slice net, levels); flat FAIL at SS func
+     - +20.8
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - flat setup -4.9 ps, desc_ready 134.7 ps against 250
+     - ``make_signoff.rst``
+   * - make-signoff-e
+     - tok_tile
+     - clean make signoff of 0b48f7a, whole signoff (FAIL: slew 0.8 ps over at FF on one skid net)
+     - +12.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 22,027 cells synthesized
+     - ``make_signoff.rst``
+   * - make-signoff-e
+     - tok_top
+     - clean make signoff of 0b48f7a, whole signoff (FAIL: levels only); flat FAIL at SS func
+     - +25.9
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - flat setup -10.6 ps on 2 endpoints, desc_ready 133.8 ps
+     - ``make_signoff.rst``
