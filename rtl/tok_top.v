@@ -310,7 +310,7 @@ module tok_top (
         .clk(clk),
         .rst_n(core_rst_n),
         .test_mode(test_mode),
-        .s_enable(tile_up[i] | test_mode),
+        .s_enable(tile_up[i]),
         .s_valid(desc_valid_clamped),
         .s_ready(desc_slice_ready),
         .s_data({desc_keep_clamped, desc_data_clamped}),
@@ -323,6 +323,8 @@ module tok_top (
 
       // The slice's ready flop is enabled by tile_up, so it is low whenever
       // the clamp flop is, and drives the tile's pin with no gate behind it.
+      // test_mode does not open it, so that it never stays high into the
+      // first functional cycle of a closed tile.
       assign tile_desc_ready[i] = desc_slice_ready;
       assign desc_accept[i] = m_desc_valid[i] & m_desc_ready[i];
 

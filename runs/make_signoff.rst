@@ -247,3 +247,8 @@ earliest input at FF (-30)  -14.7 ps             -9.2 ps              -14.0 ps
 Both setup misses end at a tile's in_ready flop (u_tile_0 -10.6 ps, u_tile_6 -4.2 ps) and start at the ingest slice's
 m_valid, through the in_valid gate. The next step is that path: the m_valid flop is clocked 80 ps after the tile's
 capturing flop and drives the gate through an INVx1 with four loads.
+
+After make-signoff-e the descriptor slice's enable lost its test_mode term (commit after f6906dd): the unit smoke test
+pulses test_mode for one cycle, and the slice's ready then stayed high into the first functional cycle of a closed
+tile, which the RTL assertion caught. With tile_up alone as the enable, the ready equals the old gated ready in mode
+func on every cycle. The twelve bench runs and the unit tests pass with it; no flow run has been made of it.
