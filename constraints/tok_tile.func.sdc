@@ -30,9 +30,16 @@ set outside [at_mean_arrival clk]
 # port skew it is held to, so inputs get a minimum of -30.
 
 # ingest, west
-set ingest_inputs [get_ports {in_valid in_data* in_keep* in_last in_forced}]
+set ingest_inputs [get_ports {in_data* in_keep* in_last in_forced}]
 set_input_delay {*}$outside -max 200 $ingest_inputs
 set_input_delay {*}$outside -min -30 $ingest_inputs
+# in_valid passes the row's clamp gate in the top (an inverter and an OA21
+# behind the ingest slice's flop), and reached the tiles up to 243 ps after
+# their mean in make-signoff-e, so the top gets 260 and the tile 710. The gate
+# puts it at least 30 ps after the mean at FF in the same run, so its minimum
+# is 0; the other inputs, which no gate precedes, keep -30.
+set_input_delay {*}$outside -max 260 [get_ports in_valid]
+set_input_delay {*}$outside -min 0 [get_ports in_valid]
 
 # in_ready leaves a flop here and drives the ingest slice's pop logic in the top
 # directly, through its clamp: 1000 - 30 - 750 leaves 220 for the flop and the
@@ -60,9 +67,9 @@ set_output_delay {*}$outside -min 0 $text_outputs
 
 # status
 # idle passes the clamp and the drained logic to the configuration registers'
-# write acceptance, up to 500 um away in the south strip, within the cycle, so
-# the top gets 800 and the flop here 170.
-set_output_delay {*}$outside -max 800 [get_ports idle]
+# write acceptance, up to 500 um away in the south strip, within the cycle. The
+# top needed 804 ps in make-signoff-e, so it gets 830 and the flop here 140.
+set_output_delay {*}$outside -max 830 [get_ports idle]
 set_output_delay {*}$outside -min 0 [get_ports idle]
 
 # reset, south

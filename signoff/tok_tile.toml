@@ -42,7 +42,12 @@ input_ns = [-0.03, 0.25]
 [[timing.port]]
 name = "idle"
 modes = ["func"]
-output_ns = [0.0, 0.8]
+output_ns = [0.0, 0.83]
+
+[[timing.port]]
+name = "in_valid"
+modes = ["func"]
+input_ns = [0.0, 0.26]
 
 [[timing.port]]
 name = "rst_n"

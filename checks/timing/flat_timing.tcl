@@ -405,10 +405,11 @@ if {$mode eq "func" && $corner in {SS FF}} {
   }
 
   # budgets of signoff/tok_tile.toml, 200 on every other port, and a minimum
-  # of -30 on every input. scan_in reaches only SI pins, whose data no flop
-  # takes while scan_en is 0, so it is timed flat in mode shift alone.
-  set limits {desc_ready 250 rst_n 400 in_ready 750 idle 800}
-  set least -30
+  # of -30 on every input but in_valid, which has 0. scan_in reaches only SI
+  # pins, whose data no flop takes while scan_en is 0, so it is timed flat in
+  # mode shift alone.
+  set limits {desc_ready 250 rst_n 400 in_valid 260 in_ready 750 idle 830}
+  set least_limits {in_valid 0}
   set worst {}
   foreach tile [lsort -dictionary [dict keys $flop_means]] {
     if {![dict exists $flop_means $tile clk]} {
@@ -444,9 +445,9 @@ if {$mode eq "func" && $corner in {SS FF}} {
         set margin [expr {$limit - $figure}]
       } else {
         lassign [lindex $pins 0] figure name direction
-        set limit $least
-        set kind inputs
-        set margin [expr {$figure - $least}]
+        set limit [expr {[dict exists $least_limits $group] ? [dict get $least_limits $group] : -30}]
+        set kind [expr {[dict exists $least_limits $group] ? $group : "inputs"}]
+        set margin [expr {$figure - $limit}]
       }
       puts [string trimright [format "  %-8s  %-12s %-6s %7.1f ps  %s %3d  %-14s  %s" \
         $tile $group $direction $figure $side $limit $name [expr {$margin < 0 ? "over" : ""}]]]
@@ -454,7 +455,7 @@ if {$mode eq "func" && $corner in {SS FF}} {
     }
   }
 
-  set kinds [expr {$side eq "max" ? {inputs desc_ready rst_n outputs in_ready idle} : {inputs}}]
+  set kinds [expr {$side eq "max" ? {inputs in_valid desc_ready rst_n outputs in_ready idle} : {inputs in_valid}}]
   foreach kind $kinds {
     if {![dict exists $worst $kind]} {
       verdict 0 "$kind: no timed pin"

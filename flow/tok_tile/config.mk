@@ -58,5 +58,10 @@ export TOK_SDC_FILE = constraints/tok_tile.flow.sdc
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
+# Routed slews read over the flow's estimate: 0.3208 ns at FF on eight loads
+# of one skid net against the 0.32 limit in make-signoff-e, where repair had
+# aimed at the limit itself, so repair aims at 80% of it.
+export SLEW_MARGIN = 20
+
 # reports
 export SKIP_REPORT_METRICS = 1
