@@ -48,7 +48,7 @@ set_output_delay {*}$outside -max 750 [get_ports in_ready]
 set_output_delay {*}$outside -min 0 [get_ports in_ready]
 
 # descriptor link, east
-set descriptor_outputs [get_ports {desc_valid desc_data* desc_keep*}]
+set descriptor_outputs [get_ports {desc_data* desc_keep*}]
 set_output_delay {*}$outside -max 200 $descriptor_outputs
 set_output_delay {*}$outside -min 0 $descriptor_outputs
 
@@ -61,9 +61,16 @@ set_input_delay {*}$outside -max 200 [get_ports acc_valid]
 set_input_delay {*}$outside -min -30 [get_ports acc_valid]
 
 # text write, east
-set text_outputs [get_ports {txt_w_valid txt_w_entry* txt_w_data*}]
+set text_outputs [get_ports {txt_w_entry* txt_w_data*}]
 set_output_delay {*}$outside -max 200 $text_outputs
 set_output_delay {*}$outside -min 0 $text_outputs
+
+# desc_valid and txt_w_valid pass their clamp and then enable the load of a
+# register of 70 to 260 bits in the top, whose buffer tree took up to 223.7 ps
+# in make-signoff-f, so the top gets 300. Both leave a flop here with over
+# 450 ps to spare.
+set_output_delay {*}$outside -max 300 [get_ports {desc_valid txt_w_valid}]
+set_output_delay {*}$outside -min 0 [get_ports {desc_valid txt_w_valid}]
 
 # status
 # idle passes the clamp and the drained logic to the configuration registers'

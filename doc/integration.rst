@@ -168,8 +168,8 @@ every port, mode shift                  both   4 ns             4 ns            
 ======================================  =====  ===============  ===============  ==================================
 
 test_mode and scan_en are static in each mode and are not timed as signals. Inside the block the tile boundary has
-its own budgets: 200 ps outside the tile on every forward path, 260 ps on in_valid, 750 ps on in_ready, 250 ps on
-desc_ready, 400 ps on rst_n, 830 ps on idle, a minimum of -30 ps on every input but scan_in and in_valid (0 ps), and
+its own budgets: 200 ps outside the tile on every forward path, 260 ps on in_valid, 300 ps on desc_valid and
+txt_w_valid, 750 ps on in_ready, 250 ps on desc_ready, 400 ps on rst_n, 830 ps on idle, a minimum of -30 ps on every input but scan_in and in_valid (0 ps), and
 four-cycle multicycle paths on the ``cfg_`` ports. The tile's sign-off holds the tile to them.
 The top's sign-off reads only the tile's Liberty view, so it times each boundary path whole and does not check the
 top's share. Flat timing of both netlists (``checks/timing``) times the paths through the tiles and checks that share

@@ -50,6 +50,16 @@ modes = ["func"]
 input_ns = [0.0, 0.26]
 
 [[timing.port]]
+name = "desc_valid"
+modes = ["func"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "txt_w_valid"
+modes = ["func"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
 name = "rst_n"
 modes = ["func"]
 input_ns = [-0.03, 0.4]
