@@ -65,10 +65,10 @@ set text_outputs [get_ports {txt_w_entry* txt_w_data*}]
 set_output_delay {*}$outside -max 200 $text_outputs
 set_output_delay {*}$outside -min 0 $text_outputs
 
-# desc_valid and txt_w_valid pass their clamp and then enable the load of a
-# register of 70 to 260 bits in the top, whose buffer tree took up to 223.7 ps
-# in make-signoff-f, so the top gets 300. Both leave a flop here with over
-# 450 ps to spare.
+# desc_valid and txt_w_valid reach the top's ready and write enable flops
+# through the clamp and a gate or two, and those flops clock about 40 ps ahead
+# of ours at SS, so the top needed up to 223.7 ps in make-signoff-f. It gets
+# 300, and both pins leave a flop here with over 450 ps to spare.
 set_output_delay {*}$outside -max 300 [get_ports {desc_valid txt_w_valid}]
 set_output_delay {*}$outside -min 0 [get_ports {desc_valid txt_w_valid}]
 

@@ -572,3 +572,23 @@ the placed database.
      - 0
      - flat setup -10.6 ps on 2 endpoints, desc_ready 133.8 ps
      - ``make_signoff.rst``
+   * - make-signoff-f
+     - tok_tile
+     - clean make signoff of 82e981f, whole signoff (PASS); --release PASS
+     - +12.1
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 22,027 cells synthesized, 55.0% routed
+     - ``make_signoff.rst``
+   * - make-signoff-f
+     - tok_top
+     - clean make signoff of 82e981f, whole signoff (PASS); flat FAIL at SS func on one budget line
+     - +33.7
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - flat setup +4.3 ps, desc_valid 223.7 ps against 200
+     - ``make_signoff.rst``

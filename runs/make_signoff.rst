@@ -252,3 +252,48 @@ After make-signoff-e the descriptor slice's enable lost its test_mode term (comm
 pulses test_mode for one cycle, and the slice's ready then stayed high into the first functional cycle of a closed
 tile, which the RTL assertion caught. With tile_up alone as the enable, the ready equals the old gated ready in mode
 func on every cycle. The twelve bench runs and the unit tests pass with it; no flow run has been made of it.
+
+make-signoff-f
+--------------
+
+Commit 82e981f set the tile's budgets from what the top delivered in make-signoff-e: in_valid 260 ps with a minimum of
+0 ps (the clamp gate puts it at least 30 ps after the tiles' mean at FF), idle 830 ps, and tile repair aiming at 80%
+of the slew limit (``SLEW_MARGIN`` 20). A clean clone ran ``make signoff`` (``SIGNOFF_CORES`` 7) in 172 minutes. It
+also covers the descriptor slice enable of f566361. Last lines of the logs::
+
+  SIGNOFF PASS tok_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS tok_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+  check_floorplan tok_tile: PASS
+  check_floorplan tok_top: PASS
+  flat_timing SS func: FAIL (1)
+  flat_timing SS shift: PASS
+  flat_timing FF func: PASS
+  flat_timing FF shift: PASS
+  SCAN SHIFT PASS
+  FOUR-STATE PASS in 213 s
+
+Both levels signed off. The tile met setup by +12.1 ps and hold by +10.9 ps, and its worst routed slew passed. The top
+met setup by +33.7 ps and hold by +5.8 ps at 121.2 mW. A development build of the same commit at 8 threads gave the
+same tile figures. ``signoff run --release`` of the tile gave SIGNOFF PASS as well.
+
+Flat setup now meets at SS in mode func, by +4.3 ps, on a block-input path from ``s_axis_tvalid[7]`` through the
+sequencer's gating to row 7's ingest s_ready. The in_valid paths no longer miss. Only one budget line fails. The top
+needs 223.7 ps after the tile's mean for desc_valid of u_tile_7 and 206.6 ps for txt_w_valid of u_tile_5, against the
+200 ps that every forward output had. Each of these pins passes its clamp and a gate or two to a flop in the top
+(the descriptor slice's s_ready, the text write enable), and the top's registers clock 42.1 ps ahead of the tiles'
+flops on average at SS (34.0 ps in make-signoff-e), because the trim aims at the tile view's insertion. The tile keeps
+over 450 ps of slack on both, so commit abf5817 gives them 300 ps. With those limits, flat timing of make-signoff-f's own netlists and extraction passes at
+SS in mode func (desc_valid 223.7 ps, txt_w_valid 206.6 ps, other outputs 178.8 ps), and the tile's ``slack``,
+``corners``, ``constrained`` and ``sdc`` items pass on its routed database with the new SDC, with unchanged slack.
+
+==========================  ===================  ===================
+Line                        make-signoff-e       make-signoff-f
+==========================  ===================  ===================
+setup                       -10.6 ps, 2 ends     +4.3 ps
+in_valid                    243.3 ps (200)       238.5 ps (260)
+desc_ready (limit 250)      133.8 ps             122.1 ps
+idle                        803.6 ps (800)       770.4 ps (830)
+forward outputs (200)       197.5 ps             223.7 ps on desc_valid, over
+earliest input at FF (-30)  -14.0 ps             -17.0 ps
+in_valid at FF (0)          29.2 ps (-30)        13.3 ps
+==========================  ===================  ===================
