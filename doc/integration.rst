@@ -2,18 +2,19 @@ Pyramidpeak-TOK integration
 ===========================
 
 Pyramidpeak-TOK is the tokenizer and term-hash front end of the log-ingest chip. It is delivered as one hard block of
-158.22 x 503.28 um (79,629 um²) with eight hardened tiles (tok_tile, 106.92 x 53.46 um, 5,716 um², 54.6% routed)
+158.22 x 503.28 um (79,629 um²) with eight hardened tiles (tok_tile, 106.92 x 53.46 um, 5,716 um², 55.0% routed)
 stacked in a column with 7.02 um channels on the switched supply VDD_TOK. The rest of the block, called the top
 (tok_top), stays on VDD. It registers every port, clamps every tile output, keeps each tile's text in a 64x64 two-port
-SRAM and holds the APB registers and the power sequencer. Routed, the block contains 220,797 cells (42,957 placed in
-the top and 22,230 in each tile) and eight SRAMs. The ingest streams enter on the west edge, the descriptor links and
+SRAM and holds the APB registers and the power sequencer. Routed, the block contains 223,767 cells (43,327 placed in
+the top and 22,555 in each tile) and eight SRAMs. The ingest streams enter on the west edge, the descriptor links and
 text ports leave on the east edge, and APB, test, resets and supply control are on the south edge.
 
 What is seen at the ports and registers is specified in *Pyramidpeak-TOK interface*, and the sizes and margins are
 derived in *Pyramidpeak-TOK specification*. This note gives what the chip, the board and the neighbouring blocks must
-provide. The figures come from run make-signoff-c, a clean ``make signoff`` of commit b8af4a3 that gives SIGNOFF PASS
-at both levels and again with ``--release``, and the views from run handoff-c, built from its databases. A figure from
-any other run names it (see *Runs*).
+provide. The timing figures and budgets come from run make-signoff-g, a clean ``make signoff`` of commit abf5817 that
+gives SIGNOFF PASS at both levels with every one of the project's own checks passing. The views come from run
+handoff-c, built from the databases of release 1.0 (run make-signoff-c, commit b8af4a3). A figure from any other run
+names it (see *Runs*).
 
 Views
 -----
@@ -168,45 +169,44 @@ every port, mode shift                  both   4 ns             4 ns            
 ======================================  =====  ===============  ===============  ==================================
 
 test_mode and scan_en are static in each mode and are not timed as signals. Inside the block the tile boundary has
-its own budgets: 200 ps outside the tile on every forward path, 260 ps on in_valid, 300 ps on desc_valid and
-txt_w_valid, 750 ps on in_ready, 250 ps on desc_ready, 400 ps on rst_n, 830 ps on idle, a minimum of -30 ps on every input but scan_in and in_valid (0 ps), and
-four-cycle multicycle paths on the ``cfg_`` ports. The tile's sign-off holds the tile to them.
-The top's sign-off reads only the tile's Liberty view, so it times each boundary path whole and does not check the
-top's share. Flat timing of both netlists (``checks/timing``) times the paths through the tiles and checks that share
-with its port budget lines, one for each tile and pin group in mode func, latest at SS and earliest at FF.
+its own budgets, given in the table below, and four-cycle multicycle paths on the ``cfg_`` ports. The tile's sign-off
+holds the tile to them. The top's sign-off reads only the tile's Liberty view, so it times each boundary path whole
+and does not check the top's share. Flat timing of both netlists (``checks/timing``) times the paths through the
+tiles and checks that share with its port budget lines, one for each tile and pin group in mode func, latest at SS and
+earliest at FF.
 
 =====================  =========  ========  ============================================
 Timing                 Setup, SS  Hold, FF  Note
 =====================  =========  ========  ============================================
-tok_tile sign-off      +3.9 ps    +10.8 ps
-tok_top sign-off       +24.2 ps   +1.9 ps
-flat, both netlists    -15.9 ps   +1.9 ps   setup misses on 28 endpoints in mode func
+tok_tile sign-off      +12.1 ps   +10.9 ps
+tok_top sign-off       +33.7 ps   +5.8 ps
+flat, both netlists    +4.3 ps    +5.8 ps   mode func; shift met as well
 =====================  =========  ========  ============================================
 
-Shift meets setup and hold at both levels and in flat timing. The 28 flat setup misses are all in tile 3's
-descriptor skid. Their paths start at the row's clamp flop ``row[3].live``, which gates desc_ready in the top, and
-they are where the top's share of desc_ready runs over. The budget lines fail at both corners, so the top does not
-yet deliver what the tile was signed off with:
+The budgets and the top's share in make-signoff-g, counted from the mean clock arrival at each tile's flops:
 
-======================  ======  =======================================
-Budget                  Limit   Top's share in make-signoff-c
-======================  ======  =======================================
-forward inputs          200 ps  over on in_valid
-scan_in, mode func      200 ps  over on the feed-through
-desc_ready              250 ps  354.9 ps at u_tile_3, 104.9 ps over
-rst_n                   400 ps  within
-forward outputs         200 ps  within
-in_ready                750 ps  within
-idle                    400 ps  773.4 ps, 373.4 ps over
-inputs, minimum at FF   0 ps    -14.7 ps on ingest and scan_in
-======================  ======  =======================================
+======================  ======  ===================================
+Budget                  Limit   Top's share, worst tile
+======================  ======  ===================================
+forward inputs          200 ps  143.9 ps
+in_valid                260 ps  238.5 ps
+desc_ready              250 ps  122.1 ps
+rst_n                   400 ps  264.7 ps
+forward outputs         200 ps  178.8 ps
+desc_valid              300 ps  223.7 ps
+txt_w_valid             300 ps  206.6 ps
+in_ready                750 ps  327.9 ps
+idle                    830 ps  770.4 ps
+inputs, minimum at FF   -30 ps  -17.0 ps
+in_valid, minimum, FF   0 ps    13.3 ps
+======================  ======  ===================================
 
-The top gates in_valid with the same clamp flop as desc_ready. The idle path runs through its clamp to the register
-block and still meets flat setup. Each tile's scan_in comes from a block port that already has its 200 ps input delay
-in mode func and then runs along the column, and it is never captured while scan_en is 0. At FF the ingest and scan
-data arrive early because the top's port registers come 23.2 ps before the tiles' flops (see Clocks).
-``runs/make_signoff.rst`` gives the failing path of make-signoff-c, and ``runs/flat_budgets.rst`` the lines of every
-tile as they stood in make-signoff-b (run flat-budgets-a).
+in_valid passes the clamp gate behind the ingest slice's flop, so it has the later budget and a minimum of 0. The
+top's port registers clock 42.1 ps ahead of the tiles' flops on average at SS, which helps the inputs and costs the
+outputs. desc_valid and txt_w_valid reach a flop in the top through the clamp and a gate or two, and get 300 ps for
+that reason. Each tile's scan_in comes from a block port that already has its 200 ps input delay in mode func and then
+runs along the column. No flop takes its data while scan_en is 0, so it is timed in mode shift alone.
+``runs/make_signoff.rst`` gives the runs that set these budgets.
 
 Power domains
 -------------

@@ -146,3 +146,18 @@ The tile is the same as in make-signoff-b, so its differences are too. As before
 earliest clock-to-output of one port group, which a view writes from the latest path. The manifest notes that the
 clone's ``runs/signoff.csv`` had been rewritten by the run's ``--record``, and that ``build`` is a link, so the
 databases are named by their run.
+
+handoff-g
+---------
+
+``make handoff HANDOFF_TILE_RUN=make-signoff-g HANDOFF_TOP_RUN=make-signoff-g NUM_CORES=4`` ran in the clone of run
+make-signoff-g (commit abf5817), on that run's final databases and sign-off's own SPEF, while that run's own checks
+went on, and passed. Every view was read back, the UPF of both levels with the project's reader, and the manifest
+has 44 lines. A view's earliest clock-to-output is again late against the routed design, by up to 38.4 ps at SS on the
+tile's txt_w_valid and 21.4 ps on the top's m_desc_valid::
+
+  compare tok_tile_slow: largest difference 38.4 ps (txt_w_valid clock_to_output_min, view 475.8, routed 437.4)
+  compare tok_tile_fast: largest difference 20.0 ps (desc_valid clock_to_output_min, view 267.4, routed 247.4)
+  compare tok_top_slow: largest difference 21.4 ps (m_desc_valid clock_to_output_min, view 589.5, routed 568.1)
+  compare: PASS
+  handoff PASS: build/handoff/MANIFEST.tsv

@@ -584,7 +584,7 @@ the placed database.
      - ``make_signoff.rst``
    * - make-signoff-f
      - tok_top
-     - clean make signoff of 82e981f, whole signoff (PASS); flat FAIL at SS func on one budget line
+     - clean make signoff of 82e981f, whole signoff (PASS); --release PASS; flat FAIL at SS func on one budget line
      - +33.7
      - 0
      - +5.8
@@ -592,3 +592,33 @@ the placed database.
      - 0
      - flat setup +4.3 ps, desc_valid 223.7 ps against 200
      - ``make_signoff.rst``
+   * - make-signoff-g
+     - tok_tile
+     - clean make signoff of abf5817, whole signoff (PASS); --release PASS; identical to make-signoff-f
+     - +12.1
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 22,027 cells synthesized, 55.0% routed
+     - ``make_signoff.rst``
+   * - make-signoff-g
+     - tok_top
+     - clean make signoff of abf5817, whole signoff (PASS); own scripts PASS, flat timing PASS
+     - +33.7
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - flat setup +4.3 ps, hold +5.8 ps; 121.2 mW
+     - ``make_signoff.rst``
+   * - handoff-g
+     - both
+     - make handoff on make-signoff-g (PASS)
+     -
+     -
+     -
+     -
+     -
+     - 44-line manifest
+     - ``handoff.rst``

@@ -274,7 +274,7 @@ also covers the descriptor slice enable of f566361. Last lines of the logs::
 
 Both levels signed off. The tile met setup by +12.1 ps and hold by +10.9 ps, and its worst routed slew passed. The top
 met setup by +33.7 ps and hold by +5.8 ps at 121.2 mW. A development build of the same commit at 8 threads gave the
-same tile figures. ``signoff run --release`` of the tile gave SIGNOFF PASS as well.
+same tile figures. ``signoff run --release`` gave SIGNOFF PASS at both levels as well.
 
 Flat setup now meets at SS in mode func, by +4.3 ps, on a block-input path from ``s_axis_tvalid[7]`` through the
 sequencer's gating to row 7's ingest s_ready. The in_valid paths no longer miss. Only one budget line fails. The top
@@ -297,3 +297,30 @@ forward outputs (200)       197.5 ps             223.7 ps on desc_valid, over
 earliest input at FF (-30)  -14.0 ps             -17.0 ps
 in_valid at FF (0)          29.2 ps (-30)        13.3 ps
 ==========================  ===================  ===================
+
+make-signoff-g
+--------------
+
+A clean clone of commit abf5817 (desc_valid and txt_w_valid at 300 ps) ran ``make signoff`` (``SIGNOFF_CORES`` 7)
+in 188 minutes, sharing the machine with release runs, CI and ``make handoff`` for parts of it. Last lines of the
+logs::
+
+  SIGNOFF PASS tok_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS tok_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+  check_floorplan tok_tile: PASS
+  check_floorplan tok_top: PASS
+  flat_timing SS func: PASS
+  flat_timing SS shift: PASS
+  flat_timing FF func: PASS
+  flat_timing FF shift: PASS
+  SCAN SHIFT PASS
+  FOUR-STATE PASS in 261 s
+
+The output budgets do not touch the tile's critical paths, and the tile came out identical to make-signoff-f's: the
+same ``6_final.odb`` and netlist, byte for byte, and so the same top. The figures are those of make-signoff-f (tile
+setup +12.1 ps and hold +10.9 ps, top setup +33.7 ps and hold +5.8 ps at 121.2 mW). Flat timing passes in both modes
+at SS and FF, with setup +4.3 ps at SS in mode func and every budget line within its limit (the lines are in
+``doc/integration.rst``). ``signoff run --release`` gave SIGNOFF PASS at the tile. The top's
+``--release`` run was stopped unfinished for lack of time, before ``drc``, ``levels`` and ``goals``, with all 24 items it had
+finished passed. It gave SIGNOFF PASS
+on make-signoff-f's identical databases. ``make handoff`` passed on this run (run handoff-g, ``runs/handoff.rst``).

@@ -101,3 +101,17 @@ mutants-d, end         27 of 30        20 of 20          6, 17, 30, each with th
 
 The check took 554 s at the start and 592 s at the end, with 4 cores. ``make mutant-proofs`` takes about 7 s. The
 tile's mutants check was not rerun, and survivors 17 and 30 are argued from the RTL only, with no formal check.
+
+Formal attempt on survivors 17 and 30
+-------------------------------------
+
+We tried to check survivors 17 and 30 with SymbiYosys and got no verdict for either, so both still rest on the
+arguments above. For survivor 30 we put two copies of tok_tile on the same inputs, tied term_lane_valid[0] to 1 at
+line 438 in one of them with a Yosys script, and compared every tile output after a two-cycle reset. With the stage
+clock gates modelled by clk2fflogic the miter holds 9,803 flops, and abc pdr reached frame 22 in 25 minutes without an
+answer. Moving every gated flop onto clk, with the gate's ENA or SE as its enable, halved the model to 4,939 flops, but
+pdr was still open at frame 36 after 16 minutes. The visible control change (lane 1 tied instead) showed no difference
+up to depth 9 in bmc3, which is shorter than the path from a window to a descriptor, so the harness was never seen to
+fail and was not kept. Survivor 17 needs the whole top, because its registers sit inline in tok_top. read_slang
+rejects ``$isunknown`` in the testbench's SRAM model, and the two copies keep separate text memories, so a proof needs a
+two-state reading of the model and one memory shared by both copies. Neither step was written.

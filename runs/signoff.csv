@@ -3,34 +3,34 @@ tok_tile,bench_dense_end_ns,5383
 tok_tile,bench_dense_start_ns,4863
 tok_tile,bench_ingest_gbytes_per_s,64
 tok_tile,bench_latency_cycles,12
-tok_tile,cell_area_um2,3006.26
+tok_tile,cell_area_um2,3029.02
 tok_tile,core_area_um2,5543.9
 tok_tile,die_area_um2,5715.94
 tok_tile,excepted_endpoints,64
 tok_tile,exceptions,6
-tok_tile,hold_slack_ns,0.010792
+tok_tile,hold_slack_ns,0.010914
 tok_tile,multicycles,7
 tok_tile,period_ns,1
-tok_tile,power_mw,4.09661
-tok_tile,setup_slack_ns,0.003908
+tok_tile,power_mw,4.16731
+tok_tile,setup_slack_ns,0.01209
 tok_tile,synth_cells,22027
 tok_tile,timed_endpoints,10336
-tok_tile,wire_length_um,106510
+tok_tile,wire_length_um,107030
 tok_top,bench_dense_end_ns,5383
 tok_top,bench_dense_start_ns,4863
 tok_top,bench_ingest_gbytes_per_s,64
 tok_top,bench_latency_cycles,12
-tok_top,cell_area_um2,5935.77
+tok_top,cell_area_um2,5954.81
 tok_top,core_area_um2,78915.7
 tok_top,die_area_um2,79629
 tok_top,excepted_endpoints,3652
 tok_top,exceptions,22
-tok_top,hold_slack_ns,0.001855
+tok_top,hold_slack_ns,0.005758
 tok_top,max_delays_ns,5
 tok_top,multicycles,10
 tok_top,period_ns,1
-tok_top,power_mw,120.719
-tok_top,setup_slack_ns,0.024197
-tok_top,synth_cells,28511
-tok_top,timed_endpoints,40015
-tok_top,wire_length_um,389258
+tok_top,power_mw,121.161
+tok_top,setup_slack_ns,0.033665
+tok_top,synth_cells,28474
+tok_top,timed_endpoints,40047
+tok_top,wire_length_um,395256
