@@ -34,3 +34,11 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max = 5800
+
+# Power on the dense-token workload. The signed-off tile of run make-signoff-g
+# draws 4.17 mW, 1.89 mW of it in 170 BUFx24 clock buffers that drive about 14
+# flops each. A clock tree sized for its loads should bring the tile to about
+# 2.8 mW (an estimate), and the goal keeps 0.6 mW of that in hand.
+[[goal]]
+figure = "power_mw"
+max = 3.4

@@ -86,3 +86,12 @@ max = 14
 [[goal]]
 figure = "die_area_um2"
 max = 85500
+
+# Power on the dense-token workload. The signed-off block of run make-signoff-g
+# draws 121.2 mW: the text SRAMs 60.1 mW as counted, the eight tiles 33.3 mW and
+# the top's own cells 27.8 mW, of which 12.5 mW in 710 BUFx24 clock buffers.
+# Tiles at their own goal and the top's clock tree sized for its loads should
+# give about 102 mW (an estimate), and the goal keeps 6 mW of that in hand.
+[[goal]]
+figure = "power_mw"
+max = 108
