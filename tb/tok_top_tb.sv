@@ -755,6 +755,9 @@ module tok_top_tb;
 
   // Wait states are checked except around a core reset, when the bridge may answer at once
   bit apb_wait_check = 1'b1;
+  int apb_waits = 0;
+  real apb_setup_time = 0.0;
+  real apb_end_time = 0.0;
 
   // APB master, whose inputs change 1 ns after a pclk edge and which looks at PREADY 1.5 ns after it
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -770,6 +773,7 @@ module tok_top_tb;
     apb_pwdata = write ? data : random_next();
     apb_pstrb = write ? strobe : 4'b0000;
     apb_pprot = 3'(random_next());
+    apb_setup_time = $realtime;
     @(posedge pclk);
     apb_sample_cycle = cycle;
     #1.0;
@@ -796,6 +800,8 @@ module tok_top_tb;
         end
       end
       @(posedge pclk);
+      apb_end_time = $realtime;
+      apb_waits = waited;
       #1.0;
       if (done || !presetn) begin
         break;
@@ -1984,6 +1990,7 @@ module tok_top_tb;
     wait_done("core_reset", 30000);
     end_checks();
     shift_return_phase();
+    refused_write_phases();
   endtask
 
   task automatic pready_low_during_reset(int edges);
@@ -2770,6 +2777,167 @@ module tok_top_tb;
     $display("- %0d cycles in shift mode before the return", shift_cycles);
   endtask
 
+  // Writes around a short core reset
+  bit request_watch = 1'b0;
+  bit request_raised = 1'b0;
+  int refused_count = 0;
+  int undone_count = 0;
+  int taken_count = 0;
+
+  always @(posedge clk) begin
+    if (request_watch && tok_pwr_req) begin
+      request_raised = 1'b1;
+    end
+  end
+
+  // The write's setup phase begins offset ns after rst_n falls (before it, when negative), and rst_n stays low
+  // for length clk cycles. The next access reads the register back 4 pclk cycles after the rise.
+  task automatic reset_write_trial(bit control, int length, int offset, real fraction);
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] reset_value;
+    logic [31:0] data;
+    logic [31:0] expect_value;
+    bit error;
+    bit done;
+    bit read_error;
+    bit read_done;
+    bit taken;
+    int periods;
+    int waits;
+    real fall_time;
+    real rise_time;
+    real done_time;
+    real setup_time;
+    real next_edge;
+    string name;
+    string outcome;
+    address = control ? REG_PWR_CTRL : REG_PWR_SETTLE;
+    value = control ? 32'h1 : 32'h1234;
+    reset_value = control ? 32'h0 : 32'h100;
+    name = control ? "PWR_CTRL.ON = 1" : "PWR_SETTLE = 0x1234";
+
+    // The write is set up 1 ns after a pclk edge, periods edges after this one
+    @(posedge pclk);
+    periods = 1;
+    while (10.0 * periods + 1.0 - offset + fraction < 0.1) begin
+      periods++;
+    end
+    request_raised = 1'b0;
+    fork
+      begin
+        #(10.0 * periods + 1.0 - offset + fraction);
+        rst_n = 1'b0;
+        fall_time = $realtime;
+        #(length * period_ns);
+        rst_n = 1'b1;
+        rise_time = $realtime;
+        request_watch = 1'b1;
+      end
+      begin
+        repeat (periods - 1) @(posedge pclk);
+        apb_access(1'b1, address, value, 4'b1111, data, error, done);
+        setup_time = apb_setup_time;
+        done_time = apb_end_time;
+      end
+    join
+
+    // Read back 4 pclk cycles after the rise, and with two idle cycles after the write, since an access set up
+    // in the two cycles after the previous one may wait longer
+    next_edge = done_time + 20.0;
+    while (next_edge + 1.0 < rise_time + 40.0) begin
+      next_edge += 10.0;
+    end
+    while ($realtime < next_edge - 10.5) begin
+      @(posedge pclk);
+    end
+    apb_wait_check = 1'b1;
+    apb_access(1'b0, address, '0, 4'b0000, data, read_error, read_done);
+    waits = apb_waits;
+    request_watch = 1'b0;
+    apb_wait_check = 1'b0;
+    if (apb_setup_time < rise_time + 40.0) begin
+      fail("bench: read-back set up less than 4 pclk cycles after the rise");
+    end
+    if (!read_done || read_error || waits > 5) begin
+      fail($sformatf("%s write, rst_n low %0d cycles: the read-back set up %0.2f ns after the rise took %0d wait states%s",
+                     name, length, apb_setup_time - rise_time, waits, read_error ? " and ended with PSLVERR" : ""));
+    end
+
+    // A write that ends after the rise without PSLVERR has taken effect. Any other outcome leaves the reset value,
+    // because the reset undoes a write that landed before it.
+    taken = done && !error && done_time > rise_time;
+    expect_value = taken ? value : reset_value;
+    outcome = !done ? "no PREADY" : error ? "PSLVERR" : taken ? "done after the rise" : "done before the rise";
+    if (error) begin
+      refused_count++;
+    end else if (taken) begin
+      taken_count++;
+    end else begin
+      undone_count++;
+    end
+    if (data !== expect_value || (control && tok_pwr_req !== taken) || (control && request_raised && !taken)) begin
+      fail($sformatf("%s write set up %0.2f ns after rst_n fell (low %0d cycles, from %0.2f ns): %s at %0.2f ns, reads %08h, expected %08h, tok_pwr_req %0d, raised after the rise %0d",
+                     name, setup_time - fall_time, length, fall_time, outcome, done_time, data, expect_value,
+                     tok_pwr_req, request_raised));
+    end
+
+    // An access set up in a long reset ends with PSLVERR while the reset lasts
+    if (setup_time > fall_time && setup_time + 60.0 < rise_time && (!error || done_time > rise_time)) begin
+      fail($sformatf("%s write set up %0.2f ns into a reset of %0d cycles: %s at %0.2f ns, rst_n rose at %0.2f ns", name,
+                     setup_time - fall_time, length, outcome, done_time, rise_time));
+    end
+  endtask
+
+  // Writes of PWR_SETTLE and PWR_CTRL.ON = 1 set up from 20 ns before rst_n falls to 6 pclk cycles after it
+  // rises, for resets of 8 to 20 cycles. The 3 ns step walks the fall across the 10 ns pclk period, and the
+  // start of each length's sweep moves by 1 ns, so every offset is run at some length.
+  task automatic refused_write_phases();
+    int trials;
+    wait_cycles(20);
+    req_expect = 2;
+    stability_off = 1'b1;
+    good_rise_cycles = 1 << 30;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      limit[stream] = next_beat[stream];
+      text_on[stream] = 1'b0;
+    end
+
+    // The tiles go off, and the regulator lowers tok_pwr_good before the sweep starts
+    #(0.3 * period_ns);
+    rst_n = 1'b0;
+    wait_cycles(3);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      tready_low[stream] = 1'b1;
+      mvalid_low[stream] = 1'b1;
+    end
+    wait_cycles(17);
+    rst_n = 1'b1;
+    wait_for_good(1'b0, 2000);
+    wait_cycles(20);
+    apb_wait_check = 1'b0;
+    trials = 0;
+    for (int length = 8; length <= 20; length++) begin
+      for (int offset = -20 + length % 3; offset <= length + 60; offset += 3) begin
+        reset_write_trial(1'b0, length, offset, trials % 2 == 0 ? 0.25 : 0.75);
+        reset_write_trial(1'b1, length, offset, trials % 2 == 0 ? 0.75 : 0.25);
+        trials++;
+      end
+    end
+
+    // A long reset refuses every access at once
+    for (int offset = 0; offset <= 140; offset += 35) begin
+      reset_write_trial(1'b0, 200, offset, 0.25);
+      reset_write_trial(1'b1, 200, offset, 0.75);
+    end
+    apb_wait_check = 1'b1;
+    $display("- writes around a core reset: %0d trials, %0d refused, %0d undone by the reset, %0d taken after it",
+             2 * trials + 10, refused_count, undone_count, taken_count);
+    if (refused_count == 0 || taken_count == 0) begin
+      fail("bench: the sweep around the core reset missed an outcome");
+    end
+  endtask
+
   // Reset values, every mapped register
   task automatic reset_value_checks();
     logic [11:0] address;
@@ -2825,7 +2993,7 @@ module tok_top_tb;
 
   // Watchdog
   initial begin
-    #(150_000.0 * period_ns);
+    #(300_000.0 * period_ns);
     $display("ERROR watchdog expired at cycle %0d", cycle);
     $display("BENCH FAIL");
     $finish;
