@@ -574,6 +574,37 @@ def run_latency(rng):
     return streams
 
 
+# Ring stall with the link ready, then tokens of 57 to 62 windows
+RING_SPANS = (57, 58, 59, 60, 61, 62)
+
+
+def run_ring(rng):
+    streams = []
+    for tile in range(STREAMS):
+        cfg = make_config(b",;", fold=tile % 2 == 1)
+        stream = Stream()
+        set_config(stream, INFO_CONFIG_A, cfg)
+        text = b""
+        for _ in range(10):
+            text += long_token(rng, cfg, 100 + 40 * tile) + b","
+            for _ in range(rng.randint(20, 29)):
+                text += bytes([ordinary(rng, cfg)]) + b","
+        stream.add_bytes(text, True)
+        stream.info[INFO_PAUSE] = len(stream.beats)
+        spans = list(RING_SPANS)
+        rng.shuffle(spans)
+        for span in spans:
+            first = rng.randrange(8)
+            final = rng.randrange(8)
+            length = 8 * (span - 1) + final - first + 1
+            stream.add_bytes(b" " * first + long_token(rng, cfg, length) + b",a,b,", True)
+        stream.run_model([(0, stream.info[INFO_PAUSE], cfg, False, True)])
+        stream.info[INFO_PHASE_DESCRIPTORS] = len(stream.descriptors)
+        stream.run_model([(stream.info[INFO_PAUSE], len(stream.beats), cfg, False, False)])
+        streams.append(stream)
+    return streams
+
+
 RUNS = {
     "workload": (run_workload, 11),
     "mixed": (lambda rng: run_mixed(rng, marked=True), 12),
@@ -586,6 +617,7 @@ RUNS = {
     "core_reset": (lambda rng: run_restart(rng), 18),
     "apb_reset": (lambda rng: run_mixed(rng, 24), 19),
     "latency": (run_latency, 20),
+    "ring": (run_ring, 22),
 }
 
 

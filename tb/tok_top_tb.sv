@@ -1,8 +1,10 @@
 `timescale 1ns/1ps
+`include "tok_defs.vh"
 
 module tok_top_tb;
 
   localparam int STREAMS = 8;
+  localparam int LANES = `TOK_LANES;
   localparam int BEAT_MAX = 1024;
   localparam int DESC_MAX = 4096;
   localparam int INFO_WORDS = 32;
@@ -207,6 +209,8 @@ module tok_top_tb;
   int marked_fourth = 0;
 
   bit measure_latency = 1'b0;
+  int latency_bound = 0;
+  int latency_worst = 0;
   int latency_max = 0;
   int exact_latency = 0;
 
@@ -487,6 +491,9 @@ module tok_top_tb;
                              stream, exp_index[stream], cycle - accept_cycle[stream * BEAT_MAX + int'(word[127:112])],
                              exact_latency));
             end
+            if (latency_bound > 0) begin
+              check_bound(stream, word);
+            end
             if (measure_latency) begin
               latency = int'(cycle - accept_cycle[stream * BEAT_MAX + int'(word[95:80])]);
               if (latency > latency_max) begin
@@ -523,6 +530,24 @@ module tok_top_tb;
     stall_previous[stream] = m_desc_valid[stream] && !m_desc_ready[stream];
     data_previous[stream] = data;
     keep_previous[stream] = keep;
+  endtask
+
+  // A token that ends on byte 7 waits for the next beat of its stream, so a late next beat moves the start
+  task automatic check_bound(int stream, logic [127:0] word);
+    longint start;
+    int latency;
+    start = accept_cycle[stream * BEAT_MAX + int'(word[95:80])];
+    if (accept_cycle[stream * BEAT_MAX + int'(word[127:112])] > start + 1) begin
+      start = accept_cycle[stream * BEAT_MAX + int'(word[127:112])];
+    end
+    latency = int'(cycle - start);
+    if (latency > latency_worst) begin
+      latency_worst = latency;
+    end
+    if (latency > latency_bound) begin
+      fail($sformatf("link %0d descriptor %0d accepted %0d edges after the beat holding its last byte (beat %0d), bound %0d",
+                     stream, exp_index[stream], latency, word[95:80], latency_bound));
+    end
   endtask
 
   // Text port: every read answered exactly TEXT_LATENCY edges later, and nothing else. A read sampled on
@@ -1224,6 +1249,46 @@ module tok_top_tb;
     exact_latency = 11;
     start_traffic();
     wait_done("latency", 20000);
+    end_checks();
+    ring_phases();
+  endtask
+
+  // Long tokens that stall the ring with every link ready, then tokens of 57 to 62 windows under backpressure.
+  // The window count runs on from the first case, so the expected text addresses are moved by it.
+  task automatic ring_phases();
+    int windows [STREAMS];
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      windows[stream] = next_beat[stream];
+    end
+    exact_latency = 0;
+    reg_write(REG_CTRL, 32'h0);
+    load_cases("ring");
+    configure(INFO_CONFIG_A);
+    reg_write(REG_CTRL, 32'hFF);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      relocate[stream] = 1'b1;
+      relocate_shift[stream] = -windows[stream];
+      limit[stream] = int'(info(stream, INFO_PAUSE));
+      exp_limit[stream] = int'(info(stream, INFO_PHASE_DESCRIPTORS));
+    end
+
+    // The latency bound is a goal for four lanes only
+    latency_bound = LANES == 4 ? 14 : 0;
+    latency_worst = 0;
+    wait_done("ring stall", 20000);
+    latency_bound = 0;
+    $display("- ring stall with the links ready: descriptors up to %0d edges after their last beat", latency_worst);
+
+    // Even streams keep the link ready, and streams 2 to 7 have their text read back
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      ready_mode[stream] = stream % 2;
+      text_on[stream] = stream >= 2;
+      limit[stream] = int'(info(stream, INFO_BEATS));
+      exp_limit[stream] = int'(info(stream, INFO_DESCRIPTORS));
+    end
+    ready_percent = 50;
+    late_percent = 30;
+    wait_done("long tokens", 40000);
     end_checks();
   endtask
 
