@@ -33,6 +33,8 @@ INFO_ROLE2 = 19
 INFO_PHASE2_DESCRIPTORS = 20
 INFO_PAUSE3 = 21
 INFO_PHASE3_DESCRIPTORS = 22
+INFO_CLOSE_PAUSE = 23
+INFO_CLOSE_RUN = 27
 
 
 class TracedTile(Tile):
@@ -574,6 +576,58 @@ def run_latency(rng):
     return streams
 
 
+def paced_beat(rng, cfg, probe, open_end=False, open_start=False, last=False):
+    """A beat of at most two token segments, so that the stream keeps full rate at any lane count."""
+    while True:
+        data = bytearray(ordinary(rng, cfg) if rng.random() < 0.6 else separator(rng, cfg, plain=True)
+                         for _ in range(8))
+        if open_end:
+            data[7] = ordinary(rng, cfg)
+        if open_start:
+            data[0] = ordinary(rng, cfg)
+        trial = copy.deepcopy(probe)
+        if trial.step((bytes(data), 0xFF, last))[1] <= 2:
+            return bytes(data), trial
+
+
+# Close trials in the power run: one placing trial, then CLOSE_TIMEOUT 0, 1 and 2
+CLOSE_TRIALS = 4
+CLOSE_HEAD = 6
+CLOSE_RUN = 24
+
+
+def run_close(rng):
+    """Stream 0 at a record boundary at each power-down, the others in mid-record, stream 7 with a TLAST at the
+    timeout edge."""
+    streams = []
+    for tile in range(STREAMS):
+        cfg = make_config(b",;=", fold=tile % 2 == 0)
+        stream = Stream()
+        set_config(stream, INFO_CONFIG_A, cfg)
+        stream.info[INFO_CLOSE_RUN] = CLOSE_RUN
+        segments = []
+        for trial in range(CLOSE_TRIALS + 1):
+            start = len(stream.beats)
+            probe = TracedTile(cfg)
+            if tile == 0 or trial == CLOSE_TRIALS:
+                for index in range(3):
+                    data, probe = paced_beat(rng, cfg, probe, last=index == 2)
+                    stream.add(data, 0xFF, index == 2)
+                segments.append((start, len(stream.beats), cfg, False, True))
+                continue
+            count = CLOSE_HEAD if trial == 0 else CLOSE_HEAD + CLOSE_RUN + 1
+            stream.info[INFO_CLOSE_PAUSE + trial] = start + CLOSE_HEAD
+            timely = tile == 7 and trial > 0
+            for index in range(count):
+                last = timely and index == count - 1
+                data, probe = paced_beat(rng, cfg, probe, open_end=index >= count - 2, open_start=last, last=last)
+                stream.add(data, 0xFF, last)
+            segments.append((start, len(stream.beats), cfg, not timely, True))
+        stream.run_model(segments)
+        streams.append(stream)
+    return streams
+
+
 # Ring stall with the link ready, then tokens of 57 to 62 windows
 RING_SPANS = (57, 58, 59, 60, 61, 62)
 
@@ -617,6 +671,7 @@ RUNS = {
     "core_reset": (lambda rng: run_restart(rng), 18),
     "apb_reset": (lambda rng: run_mixed(rng, 24), 19),
     "latency": (run_latency, 20),
+    "close": (run_close, 21),
     "ring": (run_ring, 22),
 }
 

@@ -27,6 +27,8 @@ module tok_top_tb;
   localparam int INFO_PHASE2_DESCRIPTORS = 20;
   localparam int INFO_PAUSE3 = 21;
   localparam int INFO_PHASE3_DESCRIPTORS = 22;
+  localparam int INFO_CLOSE_PAUSE = 23;
+  localparam int INFO_CLOSE_RUN = 27;
 
   localparam int ROLE_TIMELY = 0;
   localparam int ROLE_UNTIMELY = 1;
@@ -211,6 +213,7 @@ module tok_top_tb;
   bit measure_latency = 1'b0;
   int latency_bound = 0;
   int latency_worst = 0;
+  longint tready_last [STREAMS];
   int latency_max = 0;
   int exact_latency = 0;
 
@@ -398,6 +401,9 @@ module tok_top_tb;
     end
     if (mvalid_low[stream] && m_desc_valid[stream]) begin
       fail($sformatf("m_desc_valid[%0d] high while the link must be empty", stream));
+    end
+    if (s_axis_tready[stream]) begin
+      tready_last[stream] = cycle;
     end
     if (s_axis_tready[stream] && !tready_seen[stream]) begin
       tready_seen[stream] = 1'b1;
@@ -1846,6 +1852,7 @@ module tok_top_tb;
     wait_done("power", 20000);
     end_checks();
     handshake_phases();
+    close_timeout_phases();
   endtask
 
   // The forced descriptor of a closed record was accepted between the two cycles
@@ -2552,6 +2559,151 @@ module tok_top_tb;
     streams_paused = 1'b0;
     start_traffic();
     wait_done("power after the handshake phases", 20000);
+    end_checks();
+  endtask
+
+  task automatic close_edge_checks(int trial, int timeout, longint predicted, longint resumed, int run_length);
+    int pause;
+    longint boundary;
+    longint last;
+    boundary = tready_last[0];
+    if (boundary != predicted) begin
+      fail($sformatf("bench: boundary stream closed on edge %0d, placed for %0d", boundary, predicted));
+    end
+    for (int stream = 1; stream < STREAMS; stream++) begin
+      pause = int'(info(stream, INFO_CLOSE_PAUSE + trial));
+      last = accept_cycle[stream * BEAT_MAX + next_beat[stream] - 1];
+      if (accept_cycle[stream * BEAT_MAX + pause] != resumed) begin
+        fail($sformatf("bench: stream %0d resumed on edge %0d, not %0d", stream, accept_cycle[stream * BEAT_MAX + pause],
+                       resumed));
+      end
+      if (last != boundary + timeout) begin
+        fail($sformatf("CLOSE_TIMEOUT %0d: stream %0d in mid-record took its last beat %0d edges after the last ready edge of stream 0, expected %0d",
+                       timeout, stream, last - boundary, timeout));
+      end
+    end
+    if (next_beat[7] != int'(info(7, INFO_CLOSE_PAUSE + trial)) + run_length + 1) begin
+      fail($sformatf("CLOSE_TIMEOUT %0d: the TLAST beat offered on the expiry edge was not taken", timeout));
+    end
+  endtask
+
+  // Power-downs with one stream at a record boundary and the others in mid-record, offering a beat on every edge.
+  // The first one, with every stream paused, finds the edge on which the boundary stream closes, counted from
+  // the pclk edge that launches the write. The others have CLOSE_TIMEOUT 0, 1 and 2, and stream 7 offers its
+  // TLAST on the edge on which the timeout expires.
+  task automatic close_timeout_phases();
+    int placement;
+    int run_length;
+    int timeout;
+    int periods;
+    longint reference;
+    longint resume;
+    restart_at_fall = 1'b0;
+    streams_paused = 1'b0;
+    handshake_check = 1'b0;
+    supply_slow = 1'b0;
+    good_fall_cycles = 12;
+    good_rise_cycles = 40;
+    checks_on = 1'b0;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      text_on[stream] = 1'b0;
+      limit[stream] = next_beat[stream];
+    end
+    reset_all();
+    wait_for_good(1'b0, 6000);
+    load_cases("close");
+    init_state();
+    s_axis_tvalid = '0;
+    reg_write(REG_PWR_SETTLE, 32'h10);
+    configure(INFO_CONFIG_A, 8'hFF, 1'b0);
+    reg_write(REG_CTRL, 32'hFF);
+    run_length = int'(info(1, INFO_CLOSE_RUN));
+    placement = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      timeout = trial == 0 ? 0 : trial - 1;
+      reg_write(REG_CLOSE_TIMEOUT, 32'(timeout));
+      offer_record(8'h01);
+      for (int stream = 1; stream < STREAMS; stream++) begin
+        limit[stream] = int'(info(stream, INFO_CLOSE_PAUSE + trial));
+      end
+      power_up();
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        wait_until_beats(stream, limit[stream], 2000);
+      end
+      close_on_tlast[7] = trial > 0;
+      wait_cycles(20);
+
+      // Idle bus, so that the write reaches the registers a fixed number of edges after the reference edge
+      repeat (4) @(posedge pclk);
+      reference = cycle;
+      req_expect = 2;
+      if (trial == 0) begin
+        reg_write(REG_PWR_CTRL, 32'h0);
+      end else begin
+        periods = 0;
+        while (placement + 10 * periods + timeout - run_length - 1 < 2) begin
+          periods++;
+        end
+        resume = reference + 10 * periods + placement + timeout - run_length - 1;
+        fork
+          begin
+            repeat (periods) @(posedge pclk);
+            reg_write(REG_PWR_CTRL, 32'h0);
+          end
+          begin
+            @(negedge clk);
+            while (cycle < resume) begin
+              @(negedge clk);
+            end
+            for (int stream = 1; stream < STREAMS; stream++) begin
+              limit[stream] = int'(info(stream, INFO_CLOSE_PAUSE + trial)) + run_length + 4;
+            end
+          end
+
+          // Checked before the descriptors of the last beats come out
+          begin
+            while (cycle < reference + 10 * periods + placement + timeout + 6) begin
+              @(posedge clk);
+            end
+            close_edge_checks(trial, timeout, reference + 10 * periods + placement, resume + 1, run_length);
+          end
+        join
+      end
+      if (trial == 0) begin
+        wait_cycles(10);
+        placement = int'(tready_last[0] - reference);
+        $display("- close placement: the boundary stream closes %0d edges after the write is launched", placement);
+      end
+
+      // Drained, so the request falls and every descriptor of the closed records has been accepted
+      while (tok_pwr_req && cycle < reference + 3000) begin
+        @(posedge clk);
+      end
+      req_expect = 0;
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        tready_low[stream] = 1'b1;
+        mvalid_low[stream] = 1'b1;
+        if (exp_index[stream] != reported_before(stream, next_beat[stream])) begin
+          fail($sformatf("link %0d: %0d descriptors when the tiles stopped, expected %0d", stream, exp_index[stream],
+                         reported_before(stream, next_beat[stream])));
+        end
+        if (stream != 7 && stream != 0 && forced_accept[stream] < 0) begin
+          fail($sformatf("link %0d: no forced descriptor after the close", stream));
+        end
+        if ((stream == 0 || (stream == 7 && trial > 0)) && forced_accept[stream] >= 0) begin
+          fail($sformatf("link %0d: forced descriptor on a stream that closed with TLAST", stream));
+        end
+        close_on_tlast[stream] = 1'b0;
+        forced_accept[stream] = -1;
+      end
+      wait_for_good(1'b0, 2000);
+      wait_cycles(10);
+    end
+
+    // Last records after a power-up
+    start_traffic();
+    power_up();
+    wait_done("power after the close trials", 20000);
     end_checks();
   endtask
 
