@@ -577,12 +577,19 @@ text           Long tokens under late acceptance. Every descriptor's text is rea
 config         Writes refused while enabled or undrained (PSLVERR, no effect), accepted writes when drained, the
                hold-off after a write, unmapped addresses, writes to read-only registers, strobes and reset values.
 power          Power-down at a record boundary, in mid-record with a timely TLAST and with the timeout, then
-               power-up, with a beat held in the ingest slice while a tile leaves reset.
+               power-up, with a beat held in the ingest slice while a tile leaves reset. With CLOSE_TIMEOUT 0, 1 and
+               2, streams in mid-record take their last beat that many edges after a stream at a record boundary
+               closes, and a TLAST offered on the expiry edge ends its record without the forced bit.
 loss           Unrequested loss in mid-record with descriptors held by a low m_desc_ready, the prefix rule, LOST,
                the cleared ON bit and the restart at a new record.
 reset_core     rst_n alone in mid-traffic, an APB access during it, and an APB access and a text read in the
-               first cycle after it ends.
+               first cycle after it ends. Writes of PWR_SETTLE and PWR_CTRL swept in 3 ns steps around resets of 8
+               to 20 cycles. A refused write has no effect, and the next access 4 pclk cycles after the rise takes
+               two to five wait states.
 reset_apb      presetn alone in mid-access and mid-traffic, and an access in the first cycle after it ends.
+latency        Spaced beats, each descriptor exactly 11 edges after its beat. Long tokens then stall the ring with
+               every link ready, and each descriptor must come within 14 edges of its last beat at four lanes.
+               Tokens of 57 to 62 windows follow under backpressure, with their text read back.
 =============  ==================================================================================================
 
 Beyond the testbench, the model's own tests and the unit testbenches run in CI. On the final netlists the project's
