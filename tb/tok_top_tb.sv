@@ -211,6 +211,7 @@ module tok_top_tb;
   int marked_fourth = 0;
 
   bit measure_latency = 1'b0;
+  bit latency_watch = 1'b0;
   int latency_bound = 0;
   int latency_worst = 0;
   longint tready_last [STREAMS];
@@ -497,7 +498,7 @@ module tok_top_tb;
                              stream, exp_index[stream], cycle - accept_cycle[stream * BEAT_MAX + int'(word[127:112])],
                              exact_latency));
             end
-            if (latency_bound > 0) begin
+            if (latency_watch) begin
               check_bound(stream, word);
             end
             if (measure_latency) begin
@@ -550,7 +551,7 @@ module tok_top_tb;
     if (latency > latency_worst) begin
       latency_worst = latency;
     end
-    if (latency > latency_bound) begin
+    if (latency_bound > 0 && latency > latency_bound) begin
       fail($sformatf("link %0d descriptor %0d accepted %0d edges after the beat holding its last byte (beat %0d), bound %0d",
                      stream, exp_index[stream], latency, word[95:80], latency_bound));
     end
@@ -1279,11 +1280,13 @@ module tok_top_tb;
     end
 
     // The latency bound is a goal for four lanes only
+    latency_watch = 1'b1;
     latency_bound = LANES == 4 ? 14 : 0;
     latency_worst = 0;
     wait_done("ring stall", 20000);
-    latency_bound = 0;
-    $display("- ring stall with the links ready: descriptors up to %0d edges after their last beat", latency_worst);
+    latency_watch = 1'b0;
+    $display("- ring stall with the links ready at %0d lanes: descriptors up to %0d edges after their last beat", LANES,
+             latency_worst);
 
     // Even streams keep the link ready, and streams 2 to 7 have their text read back
     for (int stream = 0; stream < STREAMS; stream++) begin
