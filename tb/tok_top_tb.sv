@@ -3002,7 +3002,8 @@ module tok_top_tb;
   bit request_raised = 1'b0;
   int refused_count = 0;
   int undone_count = 0;
-  int taken_count = 0;
+  int landed_count = 0;
+  int read_back_worst = 0;
 
   always @(posedge clk) begin
     if (request_watch && tok_pwr_req) begin
@@ -3011,7 +3012,7 @@ module tok_top_tb;
   end
 
   // The write's setup phase begins offset ns after rst_n falls (before it, when negative), and rst_n stays low
-  // for length clk cycles. The next access reads the register back 4 pclk cycles after the rise.
+  // for length clk cycles.
   task automatic reset_write_trial(bit control, int length, int offset, real fraction);
     logic [11:0] address;
     logic [31:0] value;
@@ -3022,9 +3023,10 @@ module tok_top_tb;
     bit done;
     bit read_error;
     bit read_done;
-    bit taken;
+    bit landed;
     int periods;
     int waits;
+    int wait_limit;
     real fall_time;
     real rise_time;
     real done_time;
@@ -3062,10 +3064,10 @@ module tok_top_tb;
       end
     join
 
-    // Read back 4 pclk cycles after the rise, and with two idle cycles after the write, since an access set up
-    // in the two cycles after the previous one may wait longer
-    next_edge = done_time + 20.0;
-    while (next_edge + 1.0 < rise_time + 40.0) begin
+    // Read back one idle pclk cycle after the write, or on the first pclk edge 4 cycles after the rise if that
+    // comes later
+    next_edge = done_time + 10.0;
+    while (next_edge < rise_time + 40.0) begin
       next_edge += 10.0;
     end
     while ($realtime < next_edge - 10.5) begin
@@ -3076,27 +3078,42 @@ module tok_top_tb;
     waits = apb_waits;
     request_watch = 1'b0;
     apb_wait_check = 1'b0;
-    if (apb_setup_time < rise_time + 40.0) begin
-      fail("bench: read-back set up less than 4 pclk cycles after the rise");
-    end
-    if (!read_done || read_error || waits > 5) begin
-      fail($sformatf("%s write, rst_n low %0d cycles: the read-back set up %0.2f ns after the rise took %0d wait states%s",
-                     name, length, apb_setup_time - rise_time, waits, read_error ? " and ended with PSLVERR" : ""));
+    if (apb_setup_time < next_edge + 0.5 || apb_setup_time > next_edge + 1.5) begin
+      fail($sformatf("bench: read-back set up at %0.2f ns, planned on the pclk edge at %0.2f ns", apb_setup_time,
+                     next_edge));
     end
 
-    // A write that ends after the rise without PSLVERR has taken effect. Any other outcome leaves the reset value,
-    // because the reset undoes a write that landed before it.
-    taken = done && !error && done_time > rise_time;
-    expect_value = taken ? value : reset_value;
-    outcome = !done ? "no PREADY" : error ? "PSLVERR" : taken ? "done after the rise" : "done before the rise";
+    // A read set up one idle cycle after the write may take up to eight wait states, like any access in the two
+    // cycles after the previous one
+    wait_limit = next_edge < done_time + 15.0 ? 8 : 5;
+    read_back_worst = waits > read_back_worst ? waits : read_back_worst;
+    if (!read_done || read_error || waits > wait_limit) begin
+      fail($sformatf("%s write, rst_n low %0d cycles: the read-back set up %0.2f ns after the rise and %0.2f ns after the write took %0d wait states, limit %0d%s",
+                     name, length, apb_setup_time - rise_time, apb_setup_time - done_time, waits, wait_limit,
+                     read_error ? " and ended with PSLVERR" : ""));
+    end
+
+    // A refused write has no effect. One that completes without PSLVERR must have landed if it was set up after
+    // rst_n fell. Set up earlier, it may have been performed before the reset, which then undid it, so either value
+    // is correct.
+    outcome = !done ? "no PREADY" : error ? "PSLVERR" : done_time > rise_time ? "done after the rise" :
+              "done before the rise";
+    if (!done || error) begin
+      expect_value = reset_value;
+    end else if (setup_time >= fall_time || data !== reset_value) begin
+      expect_value = value;
+    end else begin
+      expect_value = reset_value;
+    end
+    landed = expect_value == value;
     if (error) begin
       refused_count++;
-    end else if (taken) begin
-      taken_count++;
+    end else if (landed) begin
+      landed_count++;
     end else begin
       undone_count++;
     end
-    if (data !== expect_value || (control && tok_pwr_req !== taken) || (control && request_raised && !taken)) begin
+    if (data !== expect_value || (control && tok_pwr_req !== landed) || (control && request_raised && !landed)) begin
       fail($sformatf("%s write set up %0.2f ns after rst_n fell (low %0d cycles, from %0.2f ns): %s at %0.2f ns, reads %08h, expected %08h, tok_pwr_req %0d, raised after the rise %0d",
                      name, setup_time - fall_time, length, fall_time, outcome, done_time, data, expect_value,
                      tok_pwr_req, request_raised));
@@ -3151,9 +3168,9 @@ module tok_top_tb;
       reset_write_trial(1'b1, 200, offset, 0.75);
     end
     apb_wait_check = 1'b1;
-    $display("- writes around a core reset: %0d trials, %0d refused, %0d undone by the reset, %0d taken after it",
-             2 * trials + 10, refused_count, undone_count, taken_count);
-    if (refused_count == 0 || taken_count == 0) begin
+    $display("- writes around a core reset: %0d trials, %0d refused, %0d undone by the reset, %0d landed, read-back up to %0d wait states",
+             2 * trials + 10, refused_count, undone_count, landed_count, read_back_worst);
+    if (refused_count == 0 || landed_count == 0) begin
       fail("bench: the sweep around the core reset missed an outcome");
     end
   endtask
