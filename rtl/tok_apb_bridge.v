@@ -3,9 +3,9 @@
 // and write data stable from the request until the acknowledge is seen low
 // again. The clk side copies them into its own registers when the request
 // arrives, performs the access two cycles later from that copy and holds the
-// read data and error until the request falls. The handshake is never cut short.
-// When the core is found in reset the access ends with PSLVERR at once, and the
-// request stays up until the clk side answers it after its reset.
+// read data and error until the request falls. The clk side alone decides the
+// outcome of every access: while the core is in reset it still answers, with
+// an error and no effect, so the pclk side never waits for the reset's end.
 module tok_apb_bridge (
   input  wire        pclk,
   input  wire        prst_n,
@@ -37,7 +37,6 @@ module tok_apb_bridge (
   reg         request;
   reg         pending;
   wire        ack_pclk;
-  wire        core_up_pclk;
   reg         ack;
   reg  [31:0] hold_rdata;
   reg         hold_error;
@@ -54,22 +53,10 @@ module tok_apb_bridge (
     .q(ack_pclk)
   );
 
-  // reading a core in reset as up only delays the error
-  tok_sync #(.RESET_VALUE(1'b1)) u_core_up_sync (
-    .clk(pclk),
-    .rst_n(prst_n),
-    .d(rst_n),
-    .q(core_up_pclk)
-  );
-
-  wire waiting;
   wire start;
-  wire refuse;
   wire answer;
 
-  assign waiting = apb_psel & ~apb_pready & ~pending;
-  assign refuse = waiting & ~core_up_pclk;
-  assign start = waiting & core_up_pclk & (hs_state == HS_IDLE);
+  assign start = apb_psel & ~apb_pready & ~pending & (hs_state == HS_IDLE);
   assign answer = pending & (hs_state == HS_REQUEST) & ack_pclk;
 
   // handshake
@@ -113,10 +100,6 @@ module tok_apb_bridge (
       apb_prdata <= 32'h0;
       if (start) begin
         pending <= 1'b1;
-      end else if (refuse || (pending && !core_up_pclk)) begin
-        pending <= 1'b0;
-        apb_pready <= 1'b1;
-        apb_pslverr <= 1'b1;
       end else if (answer) begin
         pending <= 1'b0;
         apb_pready <= 1'b1;
@@ -138,42 +121,37 @@ module tok_apb_bridge (
 
   // clk side
   wire       request_clk;
-  reg  [1:0] warm;
-  reg        request_seen_low;
   reg  [1:0] copied;
 
+  // The request synchronizer has no core reset, so that the clk side sees
+  // requests while the core is in reset. It follows request, which the APB
+  // reset clears.
   tok_sync #(.RESET_VALUE(1'b0)) u_request_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d(request),
     .q(request_clk)
   );
 
-  // The synchronizer reads 0 for two cycles after a core reset, so it is
-  // ignored until warm. A request still up from before the reset is then
-  // answered with an error and no effect.
   wire copy;
 
-  assign copy = warm[1] & request_clk & ~ack & (copied == 2'b00);
-  assign reg_access = copied[1] & ~ack & request_seen_low;
+  assign copy = request_clk & ~ack & (copied == 2'b00);
+  assign reg_access = copied[1] & ~ack;
 
+  // In reset the acknowledge follows the request, which answers a new request
+  // with an error and keeps an answer given before the reset. An access cut by
+  // the reset is never performed, because the registers take the same reset.
   always @(posedge clk) begin
     if (!rst_n) begin
-      warm <= 2'b00;
-      ack <= 1'b0;
-      request_seen_low <= 1'b0;
+      ack <= request_clk;
       copied <= 2'b00;
     end else begin
-      warm <= {warm[0], 1'b1};
-      if (warm[1] && !request_clk) begin
-        request_seen_low <= 1'b1;
-      end
       if (copied[1] && !ack) begin
         ack <= 1'b1;
         copied <= 2'b00;
       end else if (copy || copied[0]) begin
         copied <= {copied[0], 1'b1};
-      end else if (!request_clk && ack) begin
+      end else if (!request_clk) begin
         ack <= 1'b0;
       end
     end
@@ -191,9 +169,14 @@ module tok_apb_bridge (
   end
 
   always @(posedge clk) begin
-    if (copied[1] && !ack) begin
-      hold_rdata <= request_seen_low ? reg_rdata : 32'h0;
-      hold_error <= ~request_seen_low | reg_error;
+    if (!rst_n) begin
+      if (request_clk && !ack) begin
+        hold_rdata <= 32'h0;
+        hold_error <= 1'b1;
+      end
+    end else if (copied[1] && !ack) begin
+      hold_rdata <= reg_rdata;
+      hold_error <= reg_error;
     end
   end
 
@@ -205,9 +188,9 @@ module tok_apb_bridge (
   end
 
   always @(posedge clk) begin
-    if (rst_n && warm[1]) begin
+    if (rst_n) begin
       // request copy two cycles old at every access
-      if (reg_access || (copied[1] && !ack)) begin
+      if (reg_access) begin
         assert (!copy && !copy_previous);
       end
     end

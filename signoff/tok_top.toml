@@ -74,11 +74,6 @@ to = ["u_apb_reset_sync.meta", "u_apb_reset_sync.rst_n_out"]
 reason = "the APB reset pin, asserted asynchronously and released through tok_reset_sync"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core_reset_sync.rst_n_out"]
-reason = "the core reset state reaches pclk only through the bridge's tok_sync, so that it answers PSLVERR"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.reg_addr", "u_apb_bridge.reg_strb", "u_apb_bridge.reg_wdata", "u_apb_bridge.reg_write"]
 reason = "held in pclk from before the request rises until the acknowledge returns, and copied into clk only after the synchronized request"
