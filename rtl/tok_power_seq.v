@@ -49,7 +49,7 @@ module tok_power_seq (
   localparam [15:0] STOP_CYCLES = 16'd4;
 
   reg  [15:0] count;
-  reg         timeout;
+  wire        expired;
   reg  [7:0]  boundary;
   reg  [47:0] quiet;
 
@@ -65,6 +65,11 @@ module tok_power_seq (
   assign closing = (state == CLOSE) | ((state == ON) & ~pwr_on);
   assign all_closed = &(boundary & ~ingest_ready);
 
+  // The close timeout expires CLOSE_TIMEOUT cycles after the request, in the
+  // request's own cycle for 0, so CLOSE counts down from one less. Every use
+  // is qualified by closing.
+  assign expired = (state == CLOSE) ? (count == 16'd0) : (close_timeout == 16'd0);
+
   // sequence
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -72,7 +77,6 @@ module tok_power_seq (
       pwr_req <= 1'b0;
       clock_enable <= 8'h00;
       count <= 16'h0;
-      timeout <= 1'b0;
       flush <= 1'b0;
       loss_event <= 1'b0;
     end else begin
@@ -82,7 +86,6 @@ module tok_power_seq (
         state <= OFF;
         pwr_req <= 1'b0;
         clock_enable <= 8'h00;
-        timeout <= 1'b0;
         flush <= 1'b1;
         loss_event <= 1'b1;
       end else begin
@@ -130,14 +133,11 @@ module tok_power_seq (
           ON: begin
             if (!pwr_on) begin
               state <= CLOSE;
-              count <= close_timeout;
-              timeout <= 1'b0;
+              count <= (close_timeout == 16'd0) ? 16'd0 : close_timeout - 16'd1;
             end
           end
           CLOSE: begin
-            if (count == 16'd0) begin
-              timeout <= 1'b1;
-            end else begin
+            if (count != 16'd0) begin
               count <= count - 16'd1;
             end
             if (all_closed) begin
@@ -145,7 +145,6 @@ module tok_power_seq (
             end
           end
           DRAIN: begin
-            timeout <= 1'b0;
             if (&drained) begin
               state <= STOP;
               count <= STOP_CYCLES;
@@ -213,11 +212,11 @@ module tok_power_seq (
 
       // A closing stream stops on the edge that takes its TLAST beat, so the
       // enable looks at the beat being taken now.
-      assign stream_enable[i] = tile_up[i] & enable[i] & pwr_good & (run | (closing & ~boundary_next & ~timeout));
-      assign stream_open[i] = tile_up[i] & pwr_good & (run | (closing & ~boundary[i] & ~timeout));
+      assign stream_enable[i] = tile_up[i] & enable[i] & pwr_good & (run | (closing & ~boundary_next & ~expired));
+      assign stream_open[i] = tile_up[i] & pwr_good & (run | (closing & ~boundary[i] & ~expired));
 
       // forced end of an open record after the timeout
-      assign inject[i] = (state == CLOSE) & timeout & tile_up[i] & pwr_good & ~boundary[i] & ingest_empty[i] & ~ingest_ready[i] & cfg_settled[i];
+      assign inject[i] = (state == CLOSE) & expired & tile_up[i] & pwr_good & ~boundary[i] & ingest_empty[i] & ~ingest_ready[i] & cfg_settled[i];
 
       // an open tile always has its clock and its supply
       always @(posedge clk) begin
