@@ -47,6 +47,11 @@ set_input_delay {*}$outside -min 0 [get_ports in_valid]
 set_output_delay {*}$outside -max 750 [get_ports in_ready]
 set_output_delay {*}$outside -min 0 [get_ports in_ready]
 
+# in_room also leaves a flop and goes through its clamp into the slice's
+# ready logic, beside in_ready, so it gets the same budget.
+set_output_delay {*}$outside -max 750 [get_ports in_room*]
+set_output_delay {*}$outside -min 0 [get_ports in_room*]
+
 # descriptor link, east
 set descriptor_outputs [get_ports {desc_data* desc_keep*}]
 set_output_delay {*}$outside -max 200 $descriptor_outputs

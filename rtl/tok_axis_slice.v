@@ -6,7 +6,8 @@
 // handshake on the input side. Both data registers hold on a gated clock
 // rather than a feedback mux, which halves the cells of a wide slice. A slice
 // built with HAS_LOAD 0 ignores load and load_data and has no load logic, so
-// a parent that never loads leaves no constant nets across the slice.
+// a parent that never loads leaves no constant nets across the slice. held
+// counts the beats in the slice.
 module tok_axis_slice #(
   parameter WIDTH = 8,
   parameter HAS_LOAD = 1
@@ -20,6 +21,7 @@ module tok_axis_slice #(
   input  wire [WIDTH-1:0] s_data,
   input  wire             load,
   input  wire [WIDTH-1:0] load_data,
+  output wire [1:0]       held,
   output reg              m_valid,
   input  wire             m_ready,
   output reg  [WIDTH-1:0] m_data
@@ -46,6 +48,7 @@ module tok_axis_slice #(
   wire skid_next;
 
   assign s_fire = s_valid & s_ready;
+  assign held = {1'b0, m_valid} + {1'b0, skid_valid};
   assign m_free = ~m_valid | m_ready;
   assign skid_next = ~m_free & (skid_valid | s_fire);
 

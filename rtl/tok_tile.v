@@ -29,6 +29,7 @@ module tok_tile #(
   input  wire         in_last,
   input  wire         in_forced,
   output reg          in_ready,
+  output reg  [1:0]   in_room,
   output wire         desc_valid,
   output wire [255:0] desc_data,
   output wire [3:0]   desc_keep,
@@ -664,6 +665,26 @@ module tok_tile #(
     end else begin
       accept_count <= accept_next;
       in_ready <= !spare_valid_next && !ring_distance[6];
+    end
+  end
+
+  // Ring room for the windows that the top may still take, 3 meaning three or
+  // more. The top's ingest slice takes a beat only while every beat it holds
+  // and the new one have room, so a taken beat never waits here for the ring.
+  // in_ready keeps the ring term for the forced TLAST window, which the slice
+  // loads without asking.
+  wire [1:0] room_next;
+
+  assign room_next = ring_distance[6] ? 2'd0
+                   : (ring_distance[5:0] == 6'd63) ? 2'd1
+                   : (ring_distance[5:0] == 6'd62) ? 2'd2
+                   : 2'd3;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      in_room <= 2'd3;
+    end else begin
+      in_room <= room_next;
     end
   end
 

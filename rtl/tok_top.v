@@ -197,6 +197,7 @@ module tok_top (
   wire [7:0]    tile_in_last;
   wire [7:0]    tile_in_forced;
   wire [7:0]    tile_in_ready;
+  wire [15:0]   tile_in_room;
   wire [7:0]    tile_desc_valid;
   wire [2047:0] tile_desc_data;
   wire [31:0]   tile_desc_keep;
@@ -230,19 +231,33 @@ module tok_top (
 
       // ingest slice
       wire [73:0] ingest_data;
+      wire [1:0]  ingest_held;
       wire        in_ready_clamped;
+      wire [1:0]  in_room_clamped;
+      wire [2:0]  ingest_need;
+      wire        ring_room;
       wire        in_fire;
+
+      // Every beat that the slice holds or may take now needs an entry of the
+      // tile's ring, so the slice stays ready only while the ring has room for
+      // all of them. A beat taken at the port then never waits for the ring.
+      // Counting a possible take rather than the port's tvalid keeps the port
+      // out of this logic, at the cost of a ready cycle skipped when the ring
+      // is one or two windows from full.
+      assign ingest_need = {1'b0, ingest_held} + {2'b0, ingest_ready[i]};
+      assign ring_room = (ingest_need < {1'b0, in_room_clamped});
 
       tok_axis_slice #(.WIDTH(74)) u_ingest_slice (
         .clk(clk),
         .rst_n(core_rst_n & ~flush),
         .test_mode(test_mode),
-        .s_enable(stream_enable[i]),
+        .s_enable(stream_enable[i] & ring_room),
         .s_valid(s_axis_tvalid[i]),
         .s_ready(ingest_ready[i]),
         .s_data({1'b0, s_axis_tlast[i], s_axis_tkeep[8*i +: 8], s_axis_tdata[64*i +: 64]}),
         .load(inject[i]),
         .load_data({1'b1, 1'b1, 8'h00, 64'h0}),
+        .held(ingest_held),
         .m_valid(ingest_valid[i]),
         .m_ready(in_ready_clamped),
         .m_data(ingest_data)
@@ -289,10 +304,10 @@ module tok_top (
       wire [63:0]  txt_w_data_clamped;
       wire         idle_clamped;
 
-      tok_clamp #(.WIDTH(334)) u_clamp (
+      tok_clamp #(.WIDTH(336)) u_clamp (
         .enable(tile_open[i]),
-        .data_in({tile_idle[i], tile_txt_w_data[64*i +: 64], tile_txt_w_entry[6*i +: 6], tile_txt_w_valid[i], tile_desc_keep[4*i +: 4], tile_desc_data[256*i +: 256], tile_desc_valid[i], tile_in_ready[i]}),
-        .data_out({idle_clamped, txt_w_data_clamped, txt_w_entry_clamped, txt_w_valid_clamped, desc_keep_clamped, desc_data_clamped, desc_valid_clamped, in_ready_clamped})
+        .data_in({tile_idle[i], tile_txt_w_data[64*i +: 64], tile_txt_w_entry[6*i +: 6], tile_txt_w_valid[i], tile_desc_keep[4*i +: 4], tile_desc_data[256*i +: 256], tile_desc_valid[i], tile_in_room[2*i +: 2], tile_in_ready[i]}),
+        .data_out({idle_clamped, txt_w_data_clamped, txt_w_entry_clamped, txt_w_valid_clamped, desc_keep_clamped, desc_data_clamped, desc_valid_clamped, in_room_clamped, in_ready_clamped})
       );
 
       // Scan outputs mean something in test mode only, and a chain may end on
@@ -316,6 +331,7 @@ module tok_top (
         .s_data({desc_keep_clamped, desc_data_clamped}),
         .load(1'b0),
         .load_data(260'h0),
+        .held(),
         .m_valid(m_desc_valid[i]),
         .m_ready(m_desc_ready[i]),
         .m_data({m_desc_keep[4*i +: 4], m_desc_data[256*i +: 256]})
@@ -456,6 +472,7 @@ module tok_top (
     .in_last(tile_in_last[0]),
     .in_forced(tile_in_forced[0]),
     .in_ready(tile_in_ready[0]),
+    .in_room(tile_in_room[1:0]),
     .desc_valid(tile_desc_valid[0]),
     .desc_data(tile_desc_data[255:0]),
     .desc_keep(tile_desc_keep[3:0]),
@@ -487,6 +504,7 @@ module tok_top (
     .in_last(tile_in_last[1]),
     .in_forced(tile_in_forced[1]),
     .in_ready(tile_in_ready[1]),
+    .in_room(tile_in_room[3:2]),
     .desc_valid(tile_desc_valid[1]),
     .desc_data(tile_desc_data[511:256]),
     .desc_keep(tile_desc_keep[7:4]),
@@ -518,6 +536,7 @@ module tok_top (
     .in_last(tile_in_last[2]),
     .in_forced(tile_in_forced[2]),
     .in_ready(tile_in_ready[2]),
+    .in_room(tile_in_room[5:4]),
     .desc_valid(tile_desc_valid[2]),
     .desc_data(tile_desc_data[767:512]),
     .desc_keep(tile_desc_keep[11:8]),
@@ -549,6 +568,7 @@ module tok_top (
     .in_last(tile_in_last[3]),
     .in_forced(tile_in_forced[3]),
     .in_ready(tile_in_ready[3]),
+    .in_room(tile_in_room[7:6]),
     .desc_valid(tile_desc_valid[3]),
     .desc_data(tile_desc_data[1023:768]),
     .desc_keep(tile_desc_keep[15:12]),
@@ -580,6 +600,7 @@ module tok_top (
     .in_last(tile_in_last[4]),
     .in_forced(tile_in_forced[4]),
     .in_ready(tile_in_ready[4]),
+    .in_room(tile_in_room[9:8]),
     .desc_valid(tile_desc_valid[4]),
     .desc_data(tile_desc_data[1279:1024]),
     .desc_keep(tile_desc_keep[19:16]),
@@ -611,6 +632,7 @@ module tok_top (
     .in_last(tile_in_last[5]),
     .in_forced(tile_in_forced[5]),
     .in_ready(tile_in_ready[5]),
+    .in_room(tile_in_room[11:10]),
     .desc_valid(tile_desc_valid[5]),
     .desc_data(tile_desc_data[1535:1280]),
     .desc_keep(tile_desc_keep[23:20]),
@@ -642,6 +664,7 @@ module tok_top (
     .in_last(tile_in_last[6]),
     .in_forced(tile_in_forced[6]),
     .in_ready(tile_in_ready[6]),
+    .in_room(tile_in_room[13:12]),
     .desc_valid(tile_desc_valid[6]),
     .desc_data(tile_desc_data[1791:1536]),
     .desc_keep(tile_desc_keep[27:24]),
@@ -673,6 +696,7 @@ module tok_top (
     .in_last(tile_in_last[7]),
     .in_forced(tile_in_forced[7]),
     .in_ready(tile_in_ready[7]),
+    .in_room(tile_in_room[15:14]),
     .desc_valid(tile_desc_valid[7]),
     .desc_data(tile_desc_data[2047:1792]),
     .desc_keep(tile_desc_keep[31:28]),

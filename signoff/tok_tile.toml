@@ -35,6 +35,11 @@ modes = ["func"]
 output_ns = [0.0, 0.75]
 
 [[timing.port]]
+name = "in_room*"
+modes = ["func"]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
 name = "desc_ready"
 modes = ["func"]
 input_ns = [-0.03, 0.25]

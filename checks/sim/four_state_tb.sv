@@ -223,6 +223,7 @@ module four_state_tb;
     tile_state_unknown();
     `define TILE_OUTPUTS_UNKNOWN(tile) \
       force tile.in_ready = 1'bx; \
+      force tile.in_room = 2'bxx; \
       force tile.desc_valid = 1'bx; \
       force tile.desc_data = {256{1'bx}}; \
       force tile.desc_keep = 4'bxxxx; \
@@ -244,6 +245,7 @@ module four_state_tb;
   task automatic tile_power_on();
     `define TILE_OUTPUTS_RELEASE(tile) \
       release tile.in_ready; \
+      release tile.in_room; \
       release tile.desc_valid; \
       release tile.desc_data; \
       release tile.desc_keep; \

@@ -64,6 +64,7 @@ module scan_shift_tb;
   );
 `else
   wire in_ready;
+  wire [1:0] in_room;
   wire desc_valid;
   wire [255:0] desc_data;
   wire [3:0] desc_keep;
@@ -92,6 +93,7 @@ module scan_shift_tb;
     .in_last(1'b0),
     .in_forced(1'b0),
     .in_ready(in_ready),
+    .in_room(in_room),
     .desc_valid(desc_valid),
     .desc_data(desc_data),
     .desc_keep(desc_keep),

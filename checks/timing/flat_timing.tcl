@@ -408,7 +408,7 @@ if {$mode eq "func" && $corner in {SS FF}} {
   # of -30 on every input but in_valid, which has 0. scan_in reaches only SI
   # pins, whose data no flop takes while scan_en is 0, so it is timed flat in
   # mode shift alone.
-  set limits {desc_ready 250 rst_n 400 in_valid 260 in_ready 750 idle 830 desc_valid 300 txt_w_valid 300}
+  set limits {desc_ready 250 rst_n 400 in_valid 260 in_ready 750 in_room 750 idle 830 desc_valid 300 txt_w_valid 300}
   set least_limits {in_valid 0}
   set worst {}
   foreach tile [lsort -dictionary [dict keys $flop_means]] {
@@ -455,7 +455,7 @@ if {$mode eq "func" && $corner in {SS FF}} {
     }
   }
 
-  set kinds [expr {$side eq "max" ? {inputs in_valid desc_ready rst_n outputs desc_valid txt_w_valid in_ready idle} : {inputs in_valid}}]
+  set kinds [expr {$side eq "max" ? {inputs in_valid desc_ready rst_n outputs desc_valid txt_w_valid in_ready in_room idle} : {inputs in_valid}}]
   foreach kind $kinds {
     if {![dict exists $worst $kind]} {
       verdict 0 "$kind: no timed pin"

@@ -26,6 +26,7 @@ module tb_tok_tile;
   reg          in_last = 1'bx;
   reg          in_forced = 1'bx;
   wire         in_ready;
+  wire [1:0]   in_room;
   wire         desc_valid;
   wire [255:0] desc_data;
   wire [3:0]   desc_keep;
@@ -57,6 +58,7 @@ module tb_tok_tile;
     .in_last(in_last),
     .in_forced(in_forced),
     .in_ready(in_ready),
+    .in_room(in_room),
     .desc_valid(desc_valid),
     .desc_data(desc_data),
     .desc_keep(desc_keep),
@@ -177,7 +179,7 @@ module tb_tok_tile;
       end
 
       // outputs known, lanes outside desc_keep at 0
-      if (^{in_ready, desc_valid, desc_data, desc_keep, txt_w_valid, txt_w_entry, txt_w_data, idle, scan_out}
+      if (^{in_ready, in_room, desc_valid, desc_data, desc_keep, txt_w_valid, txt_w_entry, txt_w_data, idle, scan_out}
           === 1'bx) begin
         fail("unknown tile output");
       end
@@ -331,9 +333,9 @@ module tb_tok_tile;
       slice_read = 0;
       slice_write = 0;
       // idle is 1 in reset, so a tile leaving reset reads drained at once
-      if ({in_ready, desc_valid, desc_data, desc_keep, txt_w_valid, txt_w_entry, txt_w_data, idle, scan_out}
-          !== {333'h0, 1'b1, 6'h0}) begin
-        fail("tile outputs not 0, idle not 1 in reset");
+      if ({in_ready, in_room, desc_valid, desc_data, desc_keep, txt_w_valid, txt_w_entry, txt_w_data, idle, scan_out}
+          !== {1'b0, 2'd3, 332'h0, 1'b1, 6'h0}) begin
+        fail("tile outputs not 0, in_room not 3, idle not 1 in reset");
       end else begin
         passed = passed + 1;
       end
