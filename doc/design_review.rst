@@ -10,6 +10,10 @@ The fix of row 13 replaces that of row 4 and changes the power architecture, so 
 architecture. Rows 16 to 20 come from that review of the synchronized clamp, the scan output clamp, the power-up
 hold-off and the gated in_valid and desc_ready.
 
+Three repairs at the ports then changed the bridge (its clk side alone decides every access), the close timeout and
+the tile boundary, where in_room lets the ingest slice stop taking beats before the ring fills. Rows 21 to 24 come from
+the same kind of review of them, which worked cases by reading and ran nothing.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 36 8 30 22
@@ -182,3 +186,35 @@ hold-off and the gated in_valid and desc_ready.
        test_mode low with the resets held, then the resets released. The tiles stay off until PWR_CTRL.ON is written.
      - core_reset run, its shift-return phase: 400 cycles of random inputs in test mode, the return, every register's
        reset value over APB, then a start-up and a workload checked against the model.
+   * - 21
+     - Both resets low at power-on in a four-state simulation, with rst_n released before the first pclk edge has
+       cleared the bridge's request. The clk side's acknowledge follows the unknown request in reset and then keeps
+       its unknown value, so PREADY never rises.
+     - low
+     - Out of reset the acknowledge clears whenever the synchronized request is low, which is the same in two-state
+       logic.
+     - no test reaches the case. The four-state simulation on the final netlist runs with the change, but holds rst_n
+       over several pclk edges.
+   * - 22
+     - A write performed on clk just before rst_n falls completes without PSLVERR, during or after the reset, while
+       the reset has returned the register to its reset value. The interface said that every access during a core
+       reset ends with PSLVERR.
+     - low
+     - None in the RTL, since one side must decide and the clk side performed the write. The interface now states
+       that an access performed before the reset keeps its answer and that the reset undoes its write.
+     - core_reset run, its swept writes: a write whose setup began after the fall and which ends without PSLVERR must
+       have landed, and one that ends with PSLVERR must have had no effect.
+   * - 23
+     - A power-down request taken on edge E while a stream at a record boundary offers a beat. s_axis_tready is still
+       high on E+1, so the beat is taken and starts a record, which then runs until its TLAST or the close timeout.
+       The interface did not state the outcome.
+     - medium
+     - None in the RTL, because stopping there would leave a one-beat record to be closed by force. The interface's
+       table of requests that meet now states it.
+     - not tested. The power run's close-timeout phase keeps the boundary stream idle.
+   * - 24
+     - The forced window's term in the ingest slice's ring count, and the closing term of the timeout's expiry, are
+       masked at every use, so a mutant there changes no output and survives.
+     - low
+     - Both terms removed.
+     - mutants at the top, in sign-off

@@ -105,7 +105,7 @@ The tile's own pins matter only to the top, but its abstract is handed over with
 ==========  ====  ==================================================================  ===========
 Tile edge   Pins  Ports                                                               Layers
 ==========  ====  ==================================================================  ===========
-west        77    ``in_*``, in_ready, clk                                             M4
+west        79    ``in_*``, in_ready, in_room, clk                                    M4
 east        335   ``desc_*``, acc_valid, ``txt_w_*``, idle                            M4
 south       106   ``cfg_*``, rst_n, test_mode, scan_en, scan_in, scan_out             M5
 supply            VDD and VSS on the M6 straps                                        M6
@@ -196,6 +196,7 @@ forward outputs         200 ps  178.8 ps
 desc_valid              300 ps  223.7 ps
 txt_w_valid             300 ps  206.6 ps
 in_ready                750 ps  327.9 ps
+in_room                 750 ps  not yet measured
 idle                    830 ps  770.4 ps
 inputs, minimum at FF   -30 ps  -17.0 ps
 in_valid, minimum, FF   0 ps    13.3 ps
@@ -227,7 +228,7 @@ Each tile's outputs have two clamp enables, so each tile has two strategies:
 ============  ==============================================  ====================================================
 Strategy      Outputs of u_tile_i                             Isolation signal, low to clamp
 ============  ==============================================  ====================================================
-iso_tile_i    all but the six scan outputs (334)              ``tile_open[i]``, the row's clamp enable, which is
+iso_tile_i    all but the six scan outputs (336)              ``tile_open[i]``, the row's clamp enable, which is
                                                               high while the tile is up or test_mode is 1
 iso_scan_i    ``scan_out[5:0]``                               test_mode
 ============  ==============================================  ====================================================
@@ -384,9 +385,9 @@ must keep VDD_TOK on and tok_pwr_good high for as long as test_mode is 1. The pr
 
 #. With VDD_TOK on, raise test_mode, then scan_en.
 #. Shift on clk and pclk at up to 100 MHz.
-#. To return to function mode, lower scan_en, then test_mode, then assert rst_n and presetn and release them through
-   the reset synchronizers. The sequencer then starts in OFF with tok_pwr_req low, and the tiles stay off until
-   PWR_CTRL.ON is written.
+#. To return to function mode, follow the order in *Pyramidpeak-TOK interface*, section Leaving shift mode, where
+   rst_n and presetn go low while test_mode is still 1 and test_mode falls with both resets held. The sequencer then
+   starts in OFF with tok_pwr_req low, and the tiles stay off until PWR_CTRL.ON is written.
 
 Sign-off times the two modes func (test_mode and scan_en at 0) and shift (both at 1). A capture cycle, with scan_en
 low while test_mode is high, is in neither, so it is not timed.

@@ -312,16 +312,18 @@ order on each link whatever the pattern of m_desc_ready, and a beat is never off
 A descriptor is accepted at the port 11 edges after the edge that accepted the beat holding its last byte, when nothing
 stalls and m_desc_ready is high. It takes 12 when the last byte is byte 7 and the stream's next beat follows at once,
 and for the fifth descriptor of a TLAST window. A token ending on byte 7 of a beat without TLAST waits for the next beat
-of its stream, however late. The descriptors and their order do not depend on the hash-lane count, which changes only
-the rate and the latency. How descriptors are grouped into beats depends on timing, so verification compares the
-sequence of descriptors on each link.
+of its stream, however late. With four hash lanes, while m_desc_ready stays high, every descriptor is accepted at most
+14 edges after the edge that took the beat holding its last byte (the next beat for such a token), whatever stalls the
+block itself. The descriptors and their order do not depend on the hash-lane count, which changes only the rate and the
+latency. How descriptors are grouped into beats depends on timing, so verification compares the sequence of descriptors
+on each link.
 
 Registers
 ---------
 
 The registers are on the APB4 port at 12-bit byte addresses. They live in the clk domain, and the bridge carries each
 access from pclk to clk and back, one access at a time. PREADY is low while the access crosses, which takes two to five
-wait states, and up to eight when an access follows the previous one at once.
+wait states, and up to eight when its setup phase begins in one of the two cycles after the previous access completes.
 
 .. list-table::
    :header-rows: 1
@@ -362,12 +364,12 @@ wait states, and up to eight when an access follows the previous one at once.
      - PWR_SETTLE
      - RW
      - 0x0100
-     - [15:0] cycles to wait after tok_pwr_good rises
+     - [15:0] cycles to wait after tok_pwr_good rises, read as SETTLE begins, and 0 waits as 1 does
    * - 0x018
      - CLOSE_TIMEOUT
      - RW
      - 0x0400
-     - [15:0] cycles a stream has to send TLAST after a power-down request
+     - [15:0] cycles a stream has to send TLAST after a power-down request, read at the request
    * - 0x100 + 0x40 i
      - DELIM_LO(i)
      - RW
@@ -447,15 +449,15 @@ while tile i is not up. A tile in reset reports itself empty, so DRAINED[i] of a
 release.
 
 Writing PWR_CTRL.ON = 0 in state ON starts a power-down. Each stream closes after its next TLAST beat. A stream at a
-record boundary (its last accepted beat had TLAST, or it has accepted none since its tile left reset) closes at once. A
-stream that has not sent a TLAST beat within CLOSE_TIMEOUT cycles of the request is closed, and the top injects one empty
-window with TLAST into its tile, so an open token is ended with the forced bit. The injected window holds zero data with
-tkeep 0 and takes a ring entry like any window. A disabled stream is treated the same way, so a paused record is closed
-at the timeout. With CLOSE_TIMEOUT = 0, every stream in mid-record is closed at once. Once every stream is closed and
-DRAINED is 1 for every tile, which means that the ingest slice, the tile and the descriptor slice of every up tile are
-empty, the sequencer closes the clamps, holds the tile resets, stops the tile clocks and lowers tok_pwr_req. Every
-descriptor of the records that the power-down closed has then been accepted at the port, so a power-down completes only
-while the neighbour accepts descriptors.
+record boundary (its last accepted beat had TLAST, or it has accepted none since its tile left reset, or its tile is not
+up) closes at once. A stream that has not sent a TLAST beat within CLOSE_TIMEOUT cycles of the request is closed, and
+the top injects one empty window with TLAST into its tile, so an open token is ended with the forced bit. The injected
+window holds zero data with tkeep 0 and takes a ring entry like any window. A disabled stream is treated the same way,
+so a paused record is closed at the timeout. With CLOSE_TIMEOUT = 0, every stream in mid-record is closed at once. Once
+every stream is closed and DRAINED is 1 for every tile, which means that the ingest slice, the tile and the descriptor
+slice of every up tile are empty, the sequencer closes the clamps, holds the tile resets, stops the tile clocks and
+lowers tok_pwr_req. Every descriptor of the records that the power-down closed has then been accepted at the port, so a
+power-down completes only while the neighbour accepts descriptors.
 
 A tile still in its power-up hold-off is not up, so it counts as drained, and a power-down can reach STOP and OFF while
 that tile's descriptor slice still offers beats from before a loss. Nothing is lost. The slice is on VDD, it delivers
@@ -509,11 +511,13 @@ are 0, m_desc_ready and txt_ren are ignored, and an APB access ends with PSLVERR
 
 The core domain leaves reset after the synchronizer, on the third clk edge after rst_n rises, or on the fourth when the
 rise falls close to an edge. A text read sampled on the first or second edge after the rise is ignored, one sampled on
-the third may be ignored, and one sampled from the fourth edge onwards is served. The bridge learns of the core reset
-through a synchronizer on pclk. An APB access whose setup phase begins 4 pclk cycles or more after rst_n rises completes
-normally. One that begins earlier completes normally or ends with PSLVERR, and either outcome is correct.
+the third may be ignored, and one sampled from the fourth edge onwards is served. The bridge's clk side answers every
+access, also during the core reset, so an access never waits for the reset to end. An APB access whose setup phase
+begins 4 pclk cycles or more after rst_n rises completes normally. One that begins earlier completes normally or ends
+with PSLVERR, and either outcome is correct.
 
-An APB reset (presetn low) resets only the bridge's pclk side. The registers, the sequencer, the tiles and the streams
+An APB reset (presetn low) resets only the bridge's pclk side. The bridge's flops take the reset on the first pclk edge
+after presetn falls, so pclk must run while presetn is low. The registers, the sequencer, the tiles and the streams
 carry on. An access in flight when presetn falls either completes its register write or does not, so the register holds
 the old or the new value, never a mix of the two. While the bridge is in reset, and until two pclk edges after presetn
 rises, apb_pready is 0, so an access started then waits and completes normally once the bridge is out of reset.
@@ -561,6 +565,9 @@ The table lists every case in which two requests meet on one address or resource
        the handshake, not the write, marks the last beat.
    * - Power-down request during traffic
      - Each stream keeps taking beats until its next TLAST beat, inclusive, then stops.
+   * - Power-down request taken on edge E while a stream at a record boundary offers a beat
+     - s_axis_tready is still high on edge E+1, so that beat is taken and starts a record, which then closes like one
+       in mid-record.
    * - Power-down request in mid-record with no TLAST within CLOSE_TIMEOUT
      - The stream stops, an empty TLAST window ends the record, and an open token gets a descriptor with the forced bit.
    * - TLAST beat accepted on the same edge as the close timeout expires
@@ -585,7 +592,8 @@ The table lists every case in which two requests meet on one address or resource
    * - Hardware set of LOST in the same cycle as a write of 1 to clear it
      - The set wins and LOST stays 1.
    * - APB access during a core reset
-     - PSLVERR and read data 0. An access whose write landed before the reset is undone by it.
+     - PSLVERR, read data 0 and no effect. An access performed before the reset keeps its answer, even when PREADY
+       comes during the reset, and the reset then undoes its write.
    * - Stream, link or text traffic during an APB reset
      - Unaffected. The registers keep their values.
    * - APB read of STATUS or PWR_STATUS while the value changes

@@ -60,10 +60,13 @@ Latency
 
 A beat accepted on edge a is in stage k after edge a+k, so its descriptors are offered at the port after edge a+10 and
 accepted on edge a+11. That is 11 cycles port to port. A token whose last byte is byte 7 is only known to end at byte 0
-of the next window, so its descriptor travels with that window and is accepted on edge a+12 when the next beat follows at
-once. The fifth descriptor of a TLAST window also takes 12, because that window takes a second pass. The
-worst case without backpressure is therefore 12 cycles against the limit of 14. The two spare cycles are kept for
-splitting a stage that misses timing. They are not for wire pipelining.
+of the next window, so its descriptor travels with that window and is accepted on edge a+12 when the next beat follows
+at once. The fifth descriptor of a TLAST window also takes 12, because that window takes a second pass. That pass holds
+the front for a cycle, and the beats already taken wait for it in the ingest slice and the tile's input buffer. With
+records of two windows in the odd alignment at full rate (``,a,b,c,d`` and then ``,a,b,c,d`` with TLAST), these waits
+bring the worst case without backpressure to 14 cycles, the limit, so no cycle is spare for splitting a stage or for
+wire pipelining. For a token that ends on byte 7 the count starts at the next beat, since s_axis_tready may fall between
+the two.
 
 With fewer than four lanes a dense window needs two passes of the segment stage, so the tile takes a window every other
 cycle. Beats then wait in the ingest slice and the latency counts that wait, so the latency and rate figures are goals
@@ -99,9 +102,9 @@ o(t) + 4 <= 8. If o(t) > 4, back_en is low and edge t+1 pushes nothing. By induc
 so its eight entries cover the one-cycle delay of the registered enable. With m_desc_ready high a dense stream pushes 4
 and pops 4 per edge, the occupancy stays at 4 and back_en stays high, so the skid costs no rate.
 
-The two ready signals across the tile boundary are the only unregistered boundary inputs. in_ready is front_en, and the
-descriptor slice's s_ready is a flop in the top. Each is used directly, through its clamp, by the receiving handshake.
-Registering either a second time would lose one beat and repeat another at every stall.
+The two ready signals across the tile boundary and in_room are the only unregistered boundary inputs. in_ready is
+front_en, and the descriptor slice's s_ready is a flop in the top. Each is used directly, through its clamp, by the
+receiving handshake. Registering either a second time would lose one beat and repeat another at every stall.
 
 Text ring
 ~~~~~~~~~
@@ -124,6 +127,16 @@ the next accepted window will take, counting every window already accepted. The 
 base + 63, whose entry is the one below base, so an entry is rewritten only once base has moved past it. The windows in
 stages 1 to 3 already hold their indices, so no window in flight needs extra room. An assertion checks that no text
 write lands on a protected entry.
+
+A beat that the top has taken at the port must not wait in the ingest slice for ring room, because a ring stall would
+then add to its latency. The tile therefore also drives in_room[1:0], a flop on its west edge beside in_ready, which
+gives the room left for windows that the top may still take, 64 - (n - base) after the edge's accept, with 3 meaning
+three or more. It comes from the same ring distance as in_ready. The ingest slice stays ready at the port only while
+in_room is larger than the count of the beats that it holds (its held output) plus the beat that it may take now. The
+port's tvalid is left out of that count to keep the port off this path, so the slice skips a ready cycle when the ring
+is one or two windows from full. When the ring runs short, s_axis_tready falls instead. in_ready keeps its ring term,
+which only the forced TLAST window can meet, since the top loads that window without a handshake. Between them, the
+slice and the tile take windows up to n - base < 64 and no further.
 
 A lone open token that is continued at stage 3 by a window 60 or more windows after its first stops holding the ring,
 which is the same condition that flags it as truncated, so a long token cannot deadlock the ring. A token of span 59
@@ -223,7 +236,6 @@ address, write data, read data        pclk to clk, clk to pclk         held, sam
 tok_pwr_good                          pin, clk                         tok_sync, reset value 0
 rst_n                                 pin, clk                         tok_reset_sync
 presetn                               pin, pclk                        tok_reset_sync
-core reset state                      clk, pclk                        tok_sync, so the bridge answers PSLVERR
 ====================================  ===============================  ==============================================
 
 The crossings between clk and pclk are bounded with set_max_delay of 1.0 ns and set_false_path -hold. The held address
@@ -252,16 +264,16 @@ VDD_TOK and VSS and can be off. Both supplies have the same voltage, so no level
 no switch cell exists because the regulator switches VDD_TOK off chip.
 
 Each clamp is a tok_clamp of AND2 gates placed next to the tile pins it serves, so most stand in the east strip and the
-one for in_ready in the west strip. Every tile output is clamped. Each tile's clamp enable (``tile_open[i]``) comes from
-one flop at the tile's row, a copy of the sequencer's tile_up flop taken one cycle later, because the sequencer stands
-up to 500 um away in the south strip. The same row flop drives the tile's reset. in_valid and desc_ready into the tile
-are closed on the same edge by two flops that also take tile_up: the descriptor slice's ready flop, which tile_up
-enables, and a copy of the row flop beside the ingest slice, which gates in_valid. The tile therefore cannot take a held
-beat again and again while it leaves reset, and neither input crosses the tile from the clamp flop. On a loss all eight
-sequencer flops clear on the same edge and all eight row flops on the next. The clamp enable net fans out to about 340 gates per tile,
-and it is timed as an ordinary path within one cycle. While test_mode is 1 the enable is forced open and tok_pwr_req is
-forced high. The scan outputs have a clamp of their own that only test_mode opens, because a tile chain may end on a
-flop without reset and scan_out has no meaning in mode func.
+ones for in_ready and in_room in the west strip. Every tile output is clamped. Each tile's clamp enable
+(``tile_open[i]``) comes from one flop at the tile's row, a copy of the sequencer's tile_up flop taken one cycle later,
+because the sequencer stands up to 500 um away in the south strip. The same row flop drives the tile's reset. in_valid
+and desc_ready into the tile are closed on the same edge by two flops that also take tile_up: the descriptor slice's
+ready flop, which tile_up enables, and a copy of the row flop beside the ingest slice, which gates in_valid. The tile
+therefore cannot take a held beat again and again while it leaves reset, and neither input crosses the tile from the
+clamp flop. On a loss all eight sequencer flops clear on the same edge and all eight row flops on the next. The clamp
+enable net fans out to about 340 gates per tile, and it is timed as an ordinary path within one cycle. While test_mode
+is 1 the enable is forced open and tok_pwr_req is forced high. The scan outputs have a clamp of their own that only
+test_mode opens, because a tile chain may end on a flop without reset and scan_out has no meaning in mode func.
 
 The UPF names the RTL clamps as the isolation of PD_TOK's outputs, on the parent side, with clamp value 0 and VDD and
 VSS as isolation supplies, so no tool inserts further isolation. Since a tile's outputs have two clamp enables, each
@@ -385,7 +397,7 @@ Pins
 ==================  =======  ===========================================================================
 Edge                Pins     Contents
 ==================  =======  ===========================================================================
-tile west           77       ``in_`` ports, in_ready, clk
+tile west           79       ``in_`` ports, in_ready, in_room, clk
 tile east           335      ``desc_`` ports, acc_valid, ``txt_w_`` ports, idle
 tile west or south  106      ``cfg_`` ports (91), rst_n, test_mode, scan_en, scan_in, scan_out
 top west            601      ``s_axis_`` ports (75 per row), clk
