@@ -323,7 +323,7 @@ Registers
 
 The registers are on the APB4 port at 12-bit byte addresses. They live in the clk domain, and the bridge carries each
 access from pclk to clk and back, one access at a time. PREADY is low while the access crosses, which takes two to five
-wait states, and up to eight when its setup phase begins in one of the two cycles after the previous access completes.
+wait states, and up to eight when its setup phase begins in the cycle after the previous access completes.
 
 .. list-table::
    :header-rows: 1

@@ -3083,9 +3083,8 @@ module tok_top_tb;
                      next_edge));
     end
 
-    // A read set up one idle cycle after the write may take up to eight wait states, like any access in the two
-    // cycles after the previous one
-    wait_limit = next_edge < done_time + 15.0 ? 8 : 5;
+    // Only an access set up in the cycle right after the previous one may take more than five wait states
+    wait_limit = 5;
     read_back_worst = waits > read_back_worst ? waits : read_back_worst;
     if (!read_done || read_error || waits > wait_limit) begin
       fail($sformatf("%s write, rst_n low %0d cycles: the read-back set up %0.2f ns after the rise and %0.2f ns after the write took %0d wait states, limit %0d%s",
