@@ -74,6 +74,16 @@ module tok_top_tb;
   wire [31:0] m_desc_keep;
   wire [7:0] m_desc_valid;
   logic [7:0] m_desc_ready = '0;
+
+  // Values for the next edge, gathered stream by stream and assigned once per vector: Verilator's line-coverage
+  // build kept only the last of eight per-bit nonblocking assignments made through the stream tasks.
+  logic [511:0] tdata_next;
+  logic [63:0]  tkeep_next;
+  logic [7:0]   tlast_next;
+  logic [7:0]   tvalid_next;
+  logic [7:0]   ren_next;
+  logic [47:0]  raddr_next;
+  logic [7:0]   ready_next;
   logic [7:0] txt_ren = '0;
   logic [47:0] txt_raddr = '0;
   wire [7:0] txt_rvalid;
@@ -446,18 +456,18 @@ module tok_top_tb;
     if (!s_axis_tvalid[stream] || handshake) begin
       if (next_beat[stream] < limit[stream] && gap_left[stream] == 0) begin
         beat = beat_mem[stream * BEAT_MAX + next_beat[stream]];
-        s_axis_tdata[64*stream +: 64] <= beat[63:0];
-        s_axis_tkeep[8*stream +: 8] <= beat[71:64];
-        s_axis_tlast[stream] <= beat[72];
-        s_axis_tvalid[stream] <= 1'b1;
+        tdata_next[64*stream +: 64] = beat[63:0];
+        tkeep_next[8*stream +: 8] = beat[71:64];
+        tlast_next[stream] = beat[72];
+        tvalid_next[stream] = 1'b1;
       end else begin
         if (next_beat[stream] < limit[stream]) begin
           gap_left[stream]--;
         end
-        s_axis_tdata[64*stream +: 64] <= {random_next(), random_next()};
-        s_axis_tkeep[8*stream +: 8] <= 8'(random_next());
-        s_axis_tlast[stream] <= 1'(random_next());
-        s_axis_tvalid[stream] <= 1'b0;
+        tdata_next[64*stream +: 64] = {random_next(), random_next()};
+        tkeep_next[8*stream +: 8] = 8'(random_next());
+        tlast_next[stream] = 1'(random_next());
+        tvalid_next[stream] = 1'b0;
       end
     end
   endtask
@@ -609,8 +619,8 @@ module tok_top_tb;
     slot = stream * 8 + int'((cycle + 1) % 8);
     issued = 1'b0;
     if (probe_on[stream]) begin
-      txt_ren[stream] <= 1'b1;
-      txt_raddr[6*stream +: 6] <= 6'(probe_entry[stream]);
+      ren_next[stream] = 1'b1;
+      raddr_next[6*stream +: 6] = 6'(probe_entry[stream]);
       issued_mode[slot] = 1;
       issued_known[slot] = probe_known[stream];
       issued_word[slot] = fold_mem[stream * BEAT_MAX + probe_beat[stream]];
@@ -622,8 +632,8 @@ module tok_top_tb;
         if (queue_deadline[item] >= 0 && cycle + 1 > queue_deadline[item]) begin
           reads_missed++;
         end else begin
-          txt_ren[stream] <= 1'b1;
-          txt_raddr[6*stream +: 6] <= 6'(queue_entry[item]);
+          ren_next[stream] = 1'b1;
+          raddr_next[6*stream +: 6] = 6'(queue_entry[item]);
           issued_mode[slot] = 1;
           issued_known[slot] = 1'b1;
           issued_word[slot] = fold_mem[stream * BEAT_MAX + queue_beat[item]];
@@ -632,8 +642,8 @@ module tok_top_tb;
       end
     end
     if (!issued) begin
-      txt_ren[stream] <= 1'b0;
-      txt_raddr[6*stream +: 6] <= 6'(random_next());
+      ren_next[stream] = 1'b0;
+      raddr_next[6*stream +: 6] = 6'(random_next());
       issued_mode[slot] = 0;
     end
   endtask
@@ -663,7 +673,7 @@ module tok_top_tb;
       end
       gate = gate && cycle + 1 >= late_until[stream];
     end
-    m_desc_ready[stream] <= pattern && gate && !hold[stream] && !fourth_hold(stream);
+    ready_next[stream] = pattern && gate && !hold[stream] && !fourth_hold(stream);
   endtask
 
   // A descriptor marked fourth waits with the five ahead of it until the tile has built it
@@ -770,6 +780,13 @@ module tok_top_tb;
     if (scramble) begin
       scramble_core_inputs();
     end else begin
+      tdata_next = s_axis_tdata;
+      tkeep_next = s_axis_tkeep;
+      tlast_next = s_axis_tlast;
+      tvalid_next = s_axis_tvalid;
+      ren_next = txt_ren;
+      raddr_next = txt_raddr;
+      ready_next = m_desc_ready;
       for (int stream = 0; stream < STREAMS; stream++) begin
         if (checks_on) begin
           check_rules(stream);
@@ -780,6 +797,13 @@ module tok_top_tb;
         run_reader(stream);
         decide_ready(stream);
       end
+      s_axis_tdata <= tdata_next;
+      s_axis_tkeep <= tkeep_next;
+      s_axis_tlast <= tlast_next;
+      s_axis_tvalid <= tvalid_next;
+      txt_ren <= ren_next;
+      txt_raddr <= raddr_next;
+      m_desc_ready <= ready_next;
     end
     check_power();
     cycle++;
