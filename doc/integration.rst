@@ -183,27 +183,27 @@ tok_top sign-off       +33.7 ps   +5.8 ps
 flat, both netlists    +4.3 ps    +5.8 ps   mode func; shift met as well
 =====================  =========  ========  ============================================
 
-The budgets and the top's share in make-signoff-g, counted from the mean clock arrival at each tile's flops:
+The budgets and the top's share in make-signoff-h, counted from the mean clock arrival at each tile's flops:
 
 ======================  ======  ===================================
 Budget                  Limit   Top's share, worst tile
 ======================  ======  ===================================
-forward inputs          200 ps  143.9 ps
-in_valid                260 ps  238.5 ps
-desc_ready              250 ps  122.1 ps
-rst_n                   400 ps  264.7 ps
-forward outputs         200 ps  178.8 ps
-desc_valid              300 ps  223.7 ps
-txt_w_valid             300 ps  206.6 ps
-in_ready                750 ps  327.9 ps
-in_room                 750 ps  not yet measured
-idle                    830 ps  770.4 ps
-inputs, minimum at FF   -30 ps  -17.0 ps
-in_valid, minimum, FF   0 ps    13.3 ps
+forward inputs          200 ps  142.5 ps
+in_valid                260 ps  280.3 ps, over
+desc_ready              250 ps  126.7 ps
+rst_n                   400 ps  239.2 ps
+forward outputs         200 ps  187.5 ps
+desc_valid              300 ps  207.0 ps
+txt_w_valid             300 ps  166.0 ps
+in_ready                750 ps  377.1 ps
+in_room                 750 ps  280.5 ps
+idle                    830 ps  800.0 ps
+inputs, minimum at FF   -30 ps  -19.9 ps
+in_valid, minimum, FF   0 ps    14.4 ps
 ======================  ======  ===================================
 
 in_valid passes the clamp gate behind the ingest slice's flop, so it has the later budget and a minimum of 0. The
-top's port registers clock 42.1 ps ahead of the tiles' flops on average at SS, which helps the inputs and costs the
+top's port registers clock 38.2 ps ahead of the tiles' flops on average at SS, which helps the inputs and costs the
 outputs. desc_valid and txt_w_valid reach a flop in the top through the clamp and a gate or two, and get 300 ps for
 that reason. Each tile's scan_in comes from a block port that already has its 200 ps input delay in mode func and then
 runs along the column. No flop takes its data while scan_en is 0, so it is timed in mode shift alone.

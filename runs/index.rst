@@ -622,3 +622,36 @@ the placed database.
      -
      - 44-line manifest
      - ``handoff.rst``
+   * - repairs-a
+     - tok_tile
+     - the tile of the port repairs in the working build, whole signoff without --record: FAIL on record alone (the
+       table held make-signoff-g's figures), open on the power goal; databases identical to make-signoff-h's
+     - +18.8
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 21,957 cells synthesized, 55.1% routed; 4.16 mW
+     - ``make_signoff.rst``
+   * - repairs-a
+     - tok_top
+     - the top of the port repairs in the working build, whole signoff without --record: FAIL on record and levels
+       (the tile's report said FAIL), open on the power goal; own scripts: floorplan and scan shift PASS, flat timing
+       and four-state FAIL
+     - +14.1
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 28,575 cells synthesized; flat setup -11.1 ps at SS func; 120.9 mW
+     - ``make_signoff.rst``
+   * - make-signoff-h
+     - both
+     - clean make signoff of f64c7dd (flow) and 431d8ae (checks); SIGNOFF OPEN at both levels (power goals); flat timing and four-state FAIL
+     - +18.8 / +14.1
+     - 0
+     - +10.4 / +0.1
+     - 0
+     - 0
+     - tile and top databases identical to repairs-a's
+     - ``make_signoff.rst``

@@ -1,21 +1,21 @@
 name,figure,value
-tok_tile,bench_dense_end_ns,5383
-tok_tile,bench_dense_start_ns,4863
+tok_tile,bench_dense_end_ns,5384
+tok_tile,bench_dense_start_ns,4864
 tok_tile,bench_ingest_gbytes_per_s,64
 tok_tile,bench_latency_cycles,12
-tok_tile,cell_area_um2,3029.02
+tok_tile,cell_area_um2,3033.28
 tok_tile,core_area_um2,5543.9
 tok_tile,die_area_um2,5715.94
 tok_tile,excepted_endpoints,64
 tok_tile,exceptions,6
-tok_tile,hold_slack_ns,0.010914
+tok_tile,hold_slack_ns,0.010422
 tok_tile,multicycles,7
 tok_tile,period_ns,1
-tok_tile,power_mw,4.16731
-tok_tile,setup_slack_ns,0.01209
-tok_tile,synth_cells,22027
-tok_tile,timed_endpoints,10336
-tok_tile,wire_length_um,107030
+tok_tile,power_mw,4.15793
+tok_tile,setup_slack_ns,0.018806
+tok_tile,synth_cells,21957
+tok_tile,timed_endpoints,10348
+tok_tile,wire_length_um,103410
 tok_top,bench_dense_end_ns,5383
 tok_top,bench_dense_start_ns,4863
 tok_top,bench_ingest_gbytes_per_s,64
