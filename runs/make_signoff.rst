@@ -334,11 +334,12 @@ taking beats before the ring fills. A clean clone of commit f64c7dd ran ``make s
 ``build`` linked to an empty folder and an empty HOME. While its flow ran, CI's coverage build showed every bench run
 failing (Verilator's line-coverage build kept only the last of the stream tasks' per-bit nonblocking assignments), so
 the clone was moved forward to 431d8ae, which changes the testbench alone, before its sign-off began. The layout comes
-from f64c7dd and every check from 431d8ae, whose flow inputs are the same. Last lines of the logs::
+from f64c7dd and every check from 431d8ae, whose flow inputs are the same. The run took 278 minutes, sharing the
+machine with the working build for most of it, and the bump check found the committed bump sources equal to the grid.
+Last lines of the logs::
 
   SIGNOFF OPEN tok_tile (not signed off): 25 passed; open: goals; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
-  (tok_top and the own scripts below are those of the same databases in run repairs-a, until this run's own logs end)
-  SIGNOFF FAIL tok_top (not signed off): 27 passed; failed: levels, record; open: goals; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF OPEN tok_top (not signed off): 26 passed; open: levels, goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
   check_floorplan tok_tile: PASS
   check_floorplan tok_top: PASS
   flat_timing SS func: FAIL (2)
