@@ -6,11 +6,14 @@
 // handshake on the input side. Both data registers hold on a gated clock
 // rather than a feedback mux, which halves the cells of a wide slice. A slice
 // built with HAS_LOAD 0 ignores load and load_data and has no load logic, so
-// a parent that never loads leaves no constant nets across the slice. held
-// counts the beats in the slice.
+// a parent that never loads leaves no constant nets across the slice. A slice
+// built with HAS_ROOM 1 stays ready only while m_room, the receiver's room in
+// beats, is larger than the beats that it holds plus the one that it may take
+// next; one built with HAS_ROOM 0 ignores m_room.
 module tok_axis_slice #(
   parameter WIDTH = 8,
-  parameter HAS_LOAD = 1
+  parameter HAS_LOAD = 1,
+  parameter HAS_ROOM = 0
 ) (
   input  wire             clk,
   input  wire             rst_n,
@@ -21,7 +24,7 @@ module tok_axis_slice #(
   input  wire [WIDTH-1:0] s_data,
   input  wire             load,
   input  wire [WIDTH-1:0] load_data,
-  output wire [1:0]       held,
+  input  wire [1:0]       m_room,
   output reg              m_valid,
   input  wire             m_ready,
   output reg  [WIDTH-1:0] m_data
@@ -46,11 +49,38 @@ module tok_axis_slice #(
   wire s_fire;
   wire m_free;
   wire skid_next;
+  wire m_valid_next;
+  wire room;
 
   assign s_fire = s_valid & s_ready;
-  assign held = {1'b0, m_valid} + {1'b0, skid_valid};
   assign m_free = ~m_valid | m_ready;
   assign skid_next = ~m_free & (skid_valid | s_fire);
+  assign m_valid_next = load_i | (m_free ? (skid_valid | s_fire) : m_valid);
+
+  generate
+    if (HAS_ROOM) begin : g_room
+      // held_one marks exactly one beat held, so {skid_valid, held_one}
+      // counts the beats in the slice. It is a flop of its own, which keeps
+      // the count's logic off m_valid, the flop that drives the receiver.
+      reg       held_one;
+      wire [2:0] need;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          held_one <= 1'b0;
+        end else begin
+          held_one <= m_valid_next & ~skid_next;
+        end
+      end
+
+      // A possible take is counted rather than s_valid, which keeps the
+      // sender's valid off this logic.
+      assign need = {1'b0, skid_valid, held_one} + {2'b0, s_ready};
+      assign room = (need < {1'b0, m_room});
+    end else begin : g_no_room
+      assign room = 1'b1;
+    end
+  endgenerate
 
   // control
   always @(posedge clk) begin
@@ -59,13 +89,9 @@ module tok_axis_slice #(
       skid_valid <= 1'b0;
       s_ready <= 1'b0;
     end else begin
-      if (load_i) begin
-        m_valid <= 1'b1;
-      end else if (m_free) begin
-        m_valid <= skid_valid | s_fire;
-      end
+      m_valid <= m_valid_next;
       skid_valid <= skid_next;
-      s_ready <= s_enable & ~skid_next;
+      s_ready <= s_enable & room & ~skid_next;
     end
   end
 

@@ -231,33 +231,26 @@ module tok_top (
 
       // ingest slice
       wire [73:0] ingest_data;
-      wire [1:0]  ingest_held;
       wire        in_ready_clamped;
       wire [1:0]  in_room_clamped;
-      wire [2:0]  ingest_need;
-      wire        ring_room;
       wire        in_fire;
 
       // Every beat that the slice holds or may take now needs an entry of the
-      // tile's ring, so the slice stays ready only while the ring has room for
-      // all of them. A beat taken at the port then never waits for the ring.
-      // Counting a possible take rather than the port's tvalid keeps the port
-      // out of this logic, at the cost of a ready cycle skipped when the ring
-      // is one or two windows from full.
-      assign ingest_need = {1'b0, ingest_held} + {2'b0, ingest_ready[i]};
-      assign ring_room = (ingest_need < {1'b0, in_room_clamped});
-
-      tok_axis_slice #(.WIDTH(74)) u_ingest_slice (
+      // tile's ring, so the slice stays ready only while the tile's in_room is
+      // larger than that count. A beat taken at the port then never waits for
+      // the ring. The count leaves out the port's tvalid, at the cost of a
+      // ready cycle skipped when the ring is one or two windows from full.
+      tok_axis_slice #(.WIDTH(74), .HAS_ROOM(1)) u_ingest_slice (
         .clk(clk),
         .rst_n(core_rst_n & ~flush),
         .test_mode(test_mode),
-        .s_enable(stream_enable[i] & ring_room),
+        .s_enable(stream_enable[i]),
         .s_valid(s_axis_tvalid[i]),
         .s_ready(ingest_ready[i]),
         .s_data({1'b0, s_axis_tlast[i], s_axis_tkeep[8*i +: 8], s_axis_tdata[64*i +: 64]}),
         .load(inject[i]),
         .load_data({1'b1, 1'b1, 8'h00, 64'h0}),
-        .held(ingest_held),
+        .m_room(in_room_clamped),
         .m_valid(ingest_valid[i]),
         .m_ready(in_ready_clamped),
         .m_data(ingest_data)
@@ -331,7 +324,7 @@ module tok_top (
         .s_data({desc_keep_clamped, desc_data_clamped}),
         .load(1'b0),
         .load_data(260'h0),
-        .held(),
+        .m_room(2'b00),
         .m_valid(m_desc_valid[i]),
         .m_ready(m_desc_ready[i]),
         .m_data({m_desc_keep[4*i +: 4], m_desc_data[256*i +: 256]})
