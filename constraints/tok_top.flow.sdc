@@ -31,3 +31,10 @@ set_input_delay {*}$core -min -30 $ingest_inputs
 # inputs hold the least hold slack at every corner, so repair works to a
 # minimum input delay of -20 ps there. Sign-off keeps 0.
 set_input_delay {*}$core -min -20 $scan_core_inputs
+
+# Flow only: flat timing counts the ingest inputs from the tiles' mean clock,
+# 38 ps after the mean clock of the top's port registers (run make-signoff-h:
+# -11.1 ps in flat timing on s_axis_tlast[0] to row 0's ingest s_ready, where
+# the top's own sign-off had +14.1 ps), so repair works to a maximum input
+# delay of 540 ps there. Sign-off keeps 500.
+set_input_delay {*}$core -max 540 $ingest_inputs

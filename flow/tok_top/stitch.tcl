@@ -9,13 +9,23 @@ set column_right [lindex [lsort -integer [lmap tile $tiles {[$tile getBBox] xMax
 set column_bottom [lindex [lsort -integer [lmap tile $tiles {[$tile getBBox] yMin}]] 0]
 set column_middle [expr {($column_left + $column_right) / 2}]
 
-# A synchronizer's first stage must not end a chain, where scan_out would read
-# it: the last two flops change places.
-proc last_not_synchronizer {flops} {
-  if {[string match *sync*meta* [[lindex $flops end] getName]]} {
-    set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
+# A chain's last flop drives its scan_out port in functional mode as well, so
+# it must be known once the resets have been applied, and a synchronizer's
+# first stage must not end a chain, where scan_out would read it. The chain
+# therefore ends on the flop nearest its end that synthesis mapped from a
+# register with a synchronous reset taking priority over any enable ($_SDFF_
+# or $_SDFFE_ in its name, not $_SDFFCE_) and whose clock is not gated; that
+# flop moves to the end.
+proc end_on_reset_flop {flops} {
+  for {set k [expr {[llength $flops] - 1}]} {$k >= 0} {incr k -1} {
+    set flop [lindex $flops $k]
+    set name [$flop getName]
+    if {[regexp {\$_SDFFE?_} $name] && ![string match *sync*meta* $name] \
+        && [ungated_clock [[$flop findITerm CLK] getNet]]} {
+      return [concat [lreplace $flops $k $k] [list $flop]]
+    }
   }
-  return $flops
+  error "end_on_reset_flop: none of the chain's [llength $flops] flops has a reset on an ungated clock"
 }
 
 # clk chains
@@ -38,10 +48,10 @@ foreach flop [scan_flops_of clk] {
 set path [concat [snake_order $west 2.16] [lreverse [snake_order $east 2.16]] [lreverse [snake_order $south 2.16]]]
 set chain 48
 foreach flops [split_evenly $path 12] {
-  stitch_chain "scan_in\[$chain\]" "scan_out\[$chain\]" [last_not_synchronizer $flops]
+  stitch_chain "scan_in\[$chain\]" "scan_out\[$chain\]" [end_on_reset_flop $flops]
   incr chain
 }
 
 # pclk chain
-set flops [last_not_synchronizer [snake_order [scan_flops_of pclk] 2.16]]
+set flops [end_on_reset_flop [snake_order [scan_flops_of pclk] 2.16]]
 stitch_chain {scan_in[60]} {scan_out[60]} $flops
