@@ -176,34 +176,34 @@ tiles and checks that share with its port budget lines, one for each tile and pi
 earliest at FF.
 
 =====================  =========  ========  ============================================
-Timing                 Setup, SS  Hold, FF  Note
+Timing, run repairs-b  Setup, SS  Hold, FF  Note
 =====================  =========  ========  ============================================
-tok_tile sign-off      +12.1 ps   +10.9 ps
-tok_top sign-off       +33.7 ps   +5.8 ps
-flat, both netlists    +4.3 ps    +5.8 ps   mode func; shift met as well
+tok_tile sign-off      +18.8 ps   +10.4 ps
+tok_top sign-off       +30.2 ps   +4.8 ps
+flat, both netlists    +13.1 ps   +4.8 ps   mode func; shift met as well
 =====================  =========  ========  ============================================
 
-The budgets and the top's share in make-signoff-h, counted from the mean clock arrival at each tile's flops:
+The budgets and the top's share in run repairs-b, counted from the mean clock arrival at each tile's flops:
 
 ======================  ======  ===================================
 Budget                  Limit   Top's share, worst tile
 ======================  ======  ===================================
-forward inputs          200 ps  142.5 ps
-in_valid                260 ps  280.3 ps, over
-desc_ready              250 ps  126.7 ps
-rst_n                   400 ps  239.2 ps
-forward outputs         200 ps  187.5 ps
-desc_valid              300 ps  207.0 ps
-txt_w_valid             300 ps  166.0 ps
-in_ready                750 ps  377.1 ps
-in_room                 750 ps  280.5 ps
-idle                    830 ps  800.0 ps
-inputs, minimum at FF   -30 ps  -19.9 ps
-in_valid, minimum, FF   0 ps    14.4 ps
+forward inputs          200 ps  153.0 ps
+in_valid                260 ps  234.8 ps
+desc_ready              250 ps  161.1 ps
+rst_n                   400 ps  251.9 ps
+forward outputs         200 ps  184.5 ps
+desc_valid              300 ps  215.6 ps
+txt_w_valid             300 ps  176.5 ps
+in_ready                750 ps  370.6 ps
+in_room                 750 ps  288.8 ps
+idle                    830 ps  806.8 ps
+inputs, minimum at FF   -30 ps  -21.4 ps
+in_valid, minimum, FF   0 ps    16.7 ps
 ======================  ======  ===================================
 
 in_valid passes the clamp gate behind the ingest slice's flop, so it has the later budget and a minimum of 0. The
-top's port registers clock 38.2 ps ahead of the tiles' flops on average at SS, which helps the inputs and costs the
+top's port registers clock 40.7 ps ahead of the tiles' flops on average at SS, which helps the inputs and costs the
 outputs. desc_valid and txt_w_valid reach a flop in the top through the clamp and a gate or two, and get 300 ps for
 that reason. Each tile's scan_in comes from a block port that already has its 200 ps input delay in mode func and then
 runs along the column. No flop takes its data while scan_en is 0, so it is timed in mode shift alone.

@@ -131,8 +131,10 @@ write lands on a protected entry.
 A beat that the top has taken at the port must not wait in the ingest slice for ring room, because a ring stall would
 then add to its latency. The tile therefore also drives in_room[1:0], a flop on its west edge beside in_ready, which
 gives the room left for windows that the top may still take, 64 - (n - base) after the edge's accept, with 3 meaning
-three or more. It comes from the same ring distance as in_ready. The ingest slice stays ready at the port only while
-in_room is larger than the count of the beats that it holds (its held output) plus the beat that it may take now. The
+three or more. It comes from the same ring distance as in_ready. The ingest slice takes in_room as its m_room input and
+stays ready at the port only while m_room is larger than the count of the beats that it holds plus the beat that it may
+take now. It counts its beats from its skid flag and a flop of its own that marks one beat held, so the count does not
+load m_valid, which drives in_valid, and the room term sits in the same logic as the ready flop's other terms. The
 port's tvalid is left out of that count to keep the port off this path, so the slice skips a ready cycle when the ring
 is one or two windows from full. When the ring runs short, s_axis_tready falls instead. in_ready keeps its ring term,
 which only the forced TLAST window can meet, since the top loads that window without a handshake. Between them, the
@@ -534,20 +536,22 @@ first stage. The SRAMs are not scanned.
 Domain         Chains  Ports         Flops        Longest chain
 =============  ======  ============  ===========  ==============
 each tile      6       [6i+5:6i]     2,434        406 of 800
-top, clk       12      [59:48]       7,490        625 of 800
-top, pclk      1       [60]          90           90 of 800
+top, clk       12      [59:48]       7,551        630 of 800
+top, pclk      1       [60]          88           88 of 800
 =============  ======  ============  ===========  ==============
 
 The top's clk flops are mostly the descriptor slices (8 x 2 x 261), the ingest slices (8 x 2 x 74), the text registers
-and the registers. A full load takes at most 625 shift cycles, 6.25 us at 100 MHz. Tile scan outputs pass clamps that
+and the registers. A full load takes at most 630 shift cycles, 6.3 us at 100 MHz (chain lengths of run repairs-b). Tile scan outputs pass clamps that
 test_mode alone opens.
 
 The RTL ties the scan outputs to 0, and the chains are stitched on the database right after global placement, so that
 repair and the clock tree see them (``flow/tok_tile/stitch.tcl``, ``flow/tok_top/stitch.tcl``). A tile's flops are cut
 into six columns from west to east, and each chain snakes north through its column from the scan ports on the south
 edge. The top's clk flops are taken in one path north up the west strip, south down the east strip and west along the
-south strip, cut into twelve equal runs. The pclk flops form one chain. A chain whose last flop would be a
-synchronizer's first stage swaps its last two flops. Each port gets a buffer, and the tie cell that held the output low
+south strip, cut into twelve equal runs. The pclk flops form one chain. A top chain's last flop drives its scan_out
+port in mode func too, since the top's scan outputs have no clamp, so each top chain ends on the flop nearest its end
+that has a synchronous reset and an ungated clock, which moves to the end. Its scan_out is then known once the resets
+have been applied, and no synchronizer's first stage ends a chain. Each port gets a buffer, and the tie cell that held the output low
 is removed. The flow times scan_en and test_mode as ordinary inputs, so repair buffers the enable and fixes hold on the
 shift paths, while sign-off holds them by case analysis in each mode.
 

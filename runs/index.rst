@@ -655,3 +655,25 @@ the placed database.
      - 0
      - tile and top databases identical to repairs-a's
      - ``make_signoff.rst``
+   * - repairs-b
+     - tok_tile
+     - make signoff in the working build from 29885b5, the tile's databases those of make-signoff-h: SIGNOFF OPEN
+       (power goal)
+     - +18.8
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 21,957 cells synthesized, 55.1% routed; 4.16 mW
+     - ``make_signoff.rst``
+   * - repairs-b
+     - tok_top
+     - the same run, the top from synthesis: SIGNOFF FAIL on electrical (one pin at 349.1 ps against 320), open on
+       levels and the power goal; own scripts all PASS
+     - +30.2
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 28,570 cells synthesized; flat setup +13.1 ps at SS func; 121.0 mW
+     - ``make_signoff.rst``

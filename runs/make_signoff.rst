@@ -389,3 +389,61 @@ reset, loaded by the first access. The floorplan check holds chain ends only to 
 Both misses stand in ``signoff/pending``. The next steps are a ring-room term computed beside the slice from a copy of
 m_valid, and a stitch that ends every top chain on a flop with a reset. No ECO was run for either, and no ECO script
 or patch of an earlier layout is left unused by this one, since the top's threshold-swap stage is part of the flow.
+
+repairs-b
+---------
+
+This run lays out the repairs of the two misses of make-signoff-h, in the working build, not in a clean clone. Commit
+638e353 moves the ring-room term into the ingest slice: the slice takes the tile's in_room as m_room and counts its
+beats from its skid flag and a flop of its own that marks one beat held, so the count no longer loads m_valid, and
+the room term joins the ready flop's logic in one module of the hierarchical synthesis instead of crossing from the
+top. 400,000 random cycles of the old slice with the top's room term against the new slice showed no difference in
+s_ready, m_valid or m_data, and the testbench's twelve runs pass. Commit 29885b5 ends each top chain on the flop
+nearest its end that has a synchronous reset of priority on an ungated clock, and gives the flow's repair a maximum
+input delay of 540 ps on the ingest inputs, the 38 ps by which flat timing counts them later than the top's sign-off.
+``make signoff`` (``SIGNOFF_CORES`` 8) ran in the working build from 29885b5: the tile's stages and databases were
+those of make-signoff-h (its inputs did not change), and the top ran from synthesis. The flow took about 150 minutes
+to the ECO stage's GDS, and the whole run about 230 minutes. Last lines of the logs::
+
+  SIGNOFF OPEN tok_tile (not signed off): 26 passed; open: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF FAIL tok_top (not signed off): 26 passed; failed: electrical; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+  check_floorplan tok_tile: PASS
+  check_floorplan tok_top: PASS
+  flat_timing SS func: PASS
+  flat_timing SS shift: PASS
+  flat_timing FF func: PASS
+  flat_timing FF shift: PASS
+  SCAN SHIFT PASS
+  FOUR-STATE PASS in 291 s
+
+==============================  ===================  ===================
+Figure (sign-off extraction)    make-signoff-h       repairs-b
+==============================  ===================  ===================
+tile setup, hold                +18.8 ps, +10.4 ps   +18.8 ps, +10.4 ps
+top setup, hold                 +14.1 ps, +0.1 ps    +30.2 ps, +4.8 ps
+port registers, SS              41.4 ps              42.5 ps
+drop VDD, VSS, VDD_TOK          1.82, 1.79, 0.86%    1.82, 1.80, 0.86%
+power, tile and block           4.16, 120.9 mW       4.16, 121.0 mW
+flat setup, SS func             -11.1 ps             +13.1 ps
+in_valid budget line (260)      280.3 ps             234.8 ps
+flat hold, FF                   +0.1 ps              +4.8 ps
+four-state simulation           FAIL                 PASS
+top slew, worst pin             within 320 ps        349.1 ps on one pin
+==============================  ===================  ===================
+
+Every project script passes. Flat timing meets setup at SS in mode func by 13.1 ps, and in_valid reaches the tiles at
+most 234.8 ps after their mean clock (u_tile_0), within its 260 ps. The top's worst setup path is now u_tile_3's idle
+into the register decode (+30.2 ps). The top chains end on reset flops (chain 48 on u_regs/cfg_delim[187], chain 60
+on u_apb_bridge/apb_prdata[27], the others on row flops such as write_enable and in_open), and the four-state
+simulation sees every top output known after reset.
+
+The top fails sign-off's electrical check on one pin in every mode and corner: wire9163/A at 349.1 ps against 320 ps
+at SS. The net runs 209 um from wire18959 (BUFx16f, 141 um east, 308 um north) in the east strip across the tile
+column to wire9163 in the west strip, with 30 fF of wire and 19 ps of slew at its driver, so the wire's resistance
+makes the slew. It belongs to chain 51's path to its scan_out port: the new stitch rule ended chain 51 on row 7's
+write_enable in the east strip, and the repair's buffers cross the column from there. The flow's own extraction of
+the route reads the same 349.1 ps on that pin and no other pin over 265 ps, and a swap of the driver to SLVT gives
+342.9 ps in sign-off's extraction, so only a buffer that cuts the wire helps. Commit 37505d7 adds that to the top's
+ECO stage (``flow/tok_top/eco_slew.tcl``): after the threshold swaps it reads every net longer than 40 um in the flow's
+extraction and puts a BUFx12f half way between the driver and the loads over 288 ps, moved beside the tile column
+where the point falls on it, with every other cell locked, and routes the two nets again.
