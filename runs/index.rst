@@ -677,3 +677,14 @@ the placed database.
      - 0
      - 28,570 cells synthesized; flat setup +13.1 ps at SS func; 121.0 mW
      - ``make_signoff.rst``
+   * - repairs-c
+     - tok_top
+     - ECO stage of 37505d7 on repairs-b's routed base: the slew step's incremental detailed route stopped with
+       DRT-1231 in its third pass (508, then 361 violations); reverted, not signed off
+     -
+     -
+     -
+     -
+     - 361
+     - one buffer placed
+     - ``make_signoff.rst``

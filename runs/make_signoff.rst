@@ -447,3 +447,28 @@ the route reads the same 349.1 ps on that pin and no other pin over 265 ps, and 
 ECO stage (``flow/tok_top/eco_slew.tcl``): after the threshold swaps it reads every net longer than 40 um in the flow's
 extraction and puts a BUFx12f half way between the driver and the loads over 288 ps, moved beside the tile column
 where the point falls on it, with every other cell locked, and routes the two nets again.
+
+repairs-c
+---------
+
+Commit 37505d7 added a slew step to the top's ECO stage (``flow/tok_top/eco_slew.tcl``) and the run went on from
+repairs-b's routed base in the working build, with the ECO stage's recipe of ``flow/flow.mk`` run by hand, since
+``make`` would have laid the top out again after the tile's views were rewritten. After the threshold swaps (38 cells
+to SLVT, flow setup -12.2 ps to +27.0 ps), the step found the one load and placed the buffer::
+
+  eco slew: wire9163/A 349.1 ps on net18958
+  eco slew: 1 nets with loads over 288 ps
+  eco slew: eco_slew_buffer_0 on net18958, 1 loads moved to eco_slew_net_0
+
+The legalizer moved only the new buffer (0.2 um), but the incremental detailed route did not stay local: its first
+pass over the die left 508 violations and its second 361, each pass taking about 20 minutes on 8 threads, and the
+third stopped::
+
+  [ERROR DRT-1231] Pin row\[6\].u_ingest_slice/m_data\[13\]$_DFF_P_/D does not have access point
+  Error: eco.tcl, 81 DRT-1231
+
+That pin's net was not touched by the ECO. With no route in sight within the session, the step was reverted, so the
+flow at the following commits is that of repairs-b, and no database of this run was signed off. The tile's sign-off
+was not rerun either. Two ways remain: a stitch rule that picks the reset flop nearest the chain's last flop in place,
+so that no chain end moves across the tile column and the repair at global route sees a short connection, which needs
+a new top layout; or an ECO route that first destroys the wires of the nets near each pin without an access point.

@@ -98,9 +98,6 @@ export SLEW_MARGIN = 30
 
 # setup ECO (flow/tok_top/eco.tcl), in ps
 export TOP_ECO_SETUP_MARGIN = 15
-# slew ECO (flow/tok_top/eco_slew.tcl): loads over 90% of the kit's 320 ps limit
-# in the flow's extraction, in ps
-export TOP_ECO_SLEW_PS = 288
 
 # reports
 export SKIP_REPORT_METRICS = 1

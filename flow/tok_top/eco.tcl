@@ -1,5 +1,4 @@
-# Setup and slew ECO on the routed top: threshold swaps, then a buffer on any
-# net whose routed slew is near the limit (flow/tok_top/eco_slew.tcl)
+# Setup ECO on the routed top: threshold swaps only
 
 # The routed database of the base variant is copied in as 5_route.odb, with its
 # SDC and the flow's extraction, by the top-eco target. A swap to the SLVT cell
@@ -77,8 +76,6 @@ foreach name [lsort [dict keys $swapped]] {
   puts "eco swap: $name $from -> $to"
 }
 eco_report after
-
-source [file join [file dirname [info script]] eco_slew.tcl]
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
