@@ -217,17 +217,27 @@ proc split_evenly {items count} {
   return $runs
 }
 
-# A buffer placed at a port's pin, between two nets.
-proc port_buffer {name port_name input_net output_net} {
+# A buffer between two nets, placed at the port's pin, or beside the cell near
+# where the port has no pin yet (a stitch ahead of pin placement, whose placer
+# then puts the pin near the buffer).
+proc port_buffer {name port_name input_net output_net {near ""}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   set buffer [odb::dbInst_create $block $master $name]
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm Y] connect $output_net
-  set box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+  set pins [[$block findBTerm $port_name] getBPins]
+  if {[llength $pins] > 0} {
+    set box [[lindex $pins 0] getBBox]
+    lassign [list [$box xMin] [$box yMin]] x y
+  } elseif {$near ne ""} {
+    lassign [$near getLocation] x y
+  } else {
+    error "port_buffer: $port_name has no pin and no cell to stand beside"
+  }
   set core [$block getCoreArea]
-  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   return $buffer
@@ -241,7 +251,7 @@ proc stitch_chain {scan_in_port scan_out_port flops} {
   set in_net [[$block findBTerm $scan_in_port] getNet]
   set tag [string map {[ _ ] ""} $scan_in_port]
   set previous [odb::dbNet_create $block "${tag}_chain"]
-  port_buffer "${tag}_buffer" $scan_in_port $in_net $previous
+  port_buffer "${tag}_buffer" $scan_in_port $in_net $previous [lindex $flops 0]
 
   foreach flop $flops {
     set si [$flop findITerm SI]
@@ -256,15 +266,43 @@ proc stitch_chain {scan_in_port scan_out_port flops} {
   }
 
   set out_net [[$block findBTerm $scan_out_port] getNet]
-  foreach iterm [$out_net getITerms] {
+  remove_tie_driver $out_net
+  set tag [string map {[ _ ] ""} $scan_out_port]
+  port_buffer "${tag}_buffer" $scan_out_port $previous $out_net [lindex $flops end]
+  set drivers [llength [lsearch -all [lmap iterm [$out_net getITerms] {$iterm isOutputSignal}] 1]]
+  if {$drivers != 1} {
+    error "stitch_chain: $scan_out_port has $drivers drivers"
+  }
+  puts "stitch_chain: $scan_in_port to $scan_out_port, [llength $flops] flops"
+}
+
+# The driver that holds a scan output low in the netlist: a tie cell, either
+# on the port's net or behind buffers (ahead of placement, synthesis's port
+# buffer still stands there). Each buffer and tie cell goes with the net that
+# only it used. Any other driver is an error.
+proc remove_tie_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match TIE* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
       odb::dbInst_destroy $inst
+    } elseif {[string match BUF* $master]} {
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      set loads [lsearch -all [lmap other [$input getITerms] {$other isInputSignal}] 1]
+      if {[llength $loads] == 0 && [llength [$input getBTerms]] == 0} {
+        remove_tie_driver $input
+        odb::dbNet_destroy $input
+      } else {
+        error "remove_tie_driver: [$inst getName]'s input [$input getName] has other loads"
+      }
+    } else {
+      error "remove_tie_driver: [$net getName] is driven by [$inst getName] ($master), not a tie cell"
     }
   }
-  set tag [string map {[ _ ] ""} $scan_out_port]
-  port_buffer "${tag}_buffer" $scan_out_port $previous $out_net
-  puts "stitch_chain: $scan_in_port to $scan_out_port, [llength $flops] flops"
 }
 
 # Whether a clock net reaches its port through buffers alone.

@@ -1,4 +1,11 @@
-# Scan chains by location, after global placement
+# Scan chains by location, after the global placement without pins
+#
+# Pin placement comes next, so each scan port goes to the south edge near the
+# buffer that stands beside its chain's first or last flop. Stitched after the
+# pins instead (run repairs-b), chain 51 ended in the north-east corner on a
+# port at the south-west corner, and repair buffered the connection straight
+# across the tile column: legalized off the column, one buffer drove 30 fF of
+# wire, 349 ps of slew at its load against the kit's 320 ps limit.
 
 set block [ord::get_db_block]
 set blocks [block_instances]
