@@ -207,7 +207,9 @@ top's port registers clock 40.7 ps ahead of the tiles' flops on average at SS, w
 outputs. desc_valid and txt_w_valid reach a flop in the top through the clamp and a gate or two, and get 300 ps for
 that reason. Each tile's scan_in comes from a block port that already has its 200 ps input delay in mode func and then
 runs along the column. No flop takes its data while scan_en is 0, so it is timed in mode shift alone.
-``runs/make_signoff.rst`` gives the runs that set these budgets.
+``runs/make_signoff.rst`` gives the runs that set these budgets. The later run repairs-d, with the top's chains
+stitched before pin placement, reads the forward inputs line at 223.2 ps (u_tile_4/in_data[2]), over its limit, on a
+port register whose output also drives a long scan hop; that layout is not the reference for these tables.
 
 Power domains
 -------------

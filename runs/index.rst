@@ -688,3 +688,26 @@ the placed database.
      - 361
      - one buffer placed
      - ``make_signoff.rst``
+   * - repairs-d
+     - tok_tile
+     - make signoff in the working build from 190f643, the tile's databases those of make-signoff-h: SIGNOFF OPEN
+       (power goal)
+     - +18.8
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 21,957 cells synthesized, 55.1% routed; 4.16 mW
+     - ``make_signoff.rst``
+   * - repairs-d
+     - tok_top
+     - the same run, the top from synthesis with the chains stitched before pin placement: SIGNOFF OPEN (levels and
+       the power goal); flat timing FAIL at SS func on one budget line (in_data 223.2 ps against 200), the other own
+       scripts PASS
+     - +52.7
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 28,570 cells synthesized, 44,680 placed; flat setup +18.8 ps at SS func; 121.0 mW
+     - ``make_signoff.rst``

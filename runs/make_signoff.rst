@@ -472,3 +472,70 @@ flow at the following commits is that of repairs-b, and no database of this run 
 was not rerun either. Two ways remain: a stitch rule that picks the reset flop nearest the chain's last flop in place,
 so that no chain end moves across the tile column and the repair at global route sees a short connection, which needs
 a new top layout; or an ECO route that first destroys the wires of the nets near each pin without an access point.
+
+repairs-d
+---------
+
+Commit 190f643 moves the top's stitch ahead of pin placement (``POST_GLOBAL_PLACE_SKIP_IO_TCL``), so the pin placer
+sets each scan port on the south edge near the buffer that stands beside its chain's first or last flop. In repairs-b
+the pins had been placed with nothing connected, and chain 51 ran from the north-east corner to a port at the
+south-west corner. Ahead of placement, synthesis's buffer still stands between each scan output's tie cell and its
+port, so ``stitch_chain`` now removes the tie cell together with any buffers that only it drives, and stops on any other
+driver or on a scan output with more than one driver. A first launch of this run, before that removal, left two
+drivers on every top scan output at the pin placement and was stopped there; with the removal left out, the new check
+stops the stitch (``scan_out[48] has 2 drivers``). ``make signoff`` (``SIGNOFF_CORES`` 8) then ran in the working build
+from 190f643. The tile's stages and databases were those of make-signoff-h, since its inputs did not change, and the
+top ran from synthesis. After the pin placement every scan_out pin lay within 1.5 um in x of its chain's last flop
+(chain 51's at x 129.6 um under its flop at 129.8 um), and the repair buffers of each connection stand in one strip.
+The flow's global route had no overflow, its repair ended at +0.9 ps of setup in the flow's timing, and detailed
+routing ended with 0 violations. The ECO stage swapped 20 cells to SLVT (flow setup -1.2 ps to +15.1 ps). The flow took
+about 146 minutes to the ECO stage's GDS, and the whole run about 237 minutes. Last lines of the logs::
+
+  SIGNOFF OPEN tok_tile (not signed off): 26 passed; open: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF OPEN tok_top (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+  check_floorplan tok_tile: PASS
+  check_floorplan tok_top: PASS
+  flat_timing SS func: FAIL (1)
+  flat_timing SS shift: PASS
+  flat_timing FF func: PASS
+  flat_timing FF shift: PASS
+  SCAN SHIFT PASS
+  FOUR-STATE PASS in 283 s
+
+==============================  ===================  ===================
+Figure (sign-off extraction)    repairs-b            repairs-d
+==============================  ===================  ===================
+tile setup, hold                +18.8 ps, +10.4 ps   +18.8 ps, +10.4 ps
+top setup, hold                 +30.2 ps, +4.8 ps    +52.7 ps, +2.9 ps
+port registers, SS, TT, FF      42.5, 29.6, 21.9 ps  45.4, 31.9, 23.9 ps
+clock slew, TT                  23.6 ps              24.2 ps
+drop VDD, VSS, VDD_TOK          1.82, 1.80, 0.86%    1.84, 1.79, 0.86%
+power, tile and block           4.16, 121.0 mW       4.16, 121.0 mW
+top slew, worst pin (SS)        349.1 ps             261.8 ps (wire9549/A)
+top cells placed                43,786               44,680
+flat setup, SS func             +13.1 ps             +18.8 ps
+in_valid budget line (260)      234.8 ps             242.3 ps
+inputs budget line (200)        held                 223.2 ps
+flat hold, FF                   +4.8 ps              +2.9 ps
+four-state simulation           PASS                 PASS
+==============================  ===================  ===================
+
+Both levels are SIGNOFF OPEN, open only on the power goals (``levels`` at the top follows the tile's open goal). The
+electrical check passes at the top in every mode and corner, with the worst pin at 261.8 ps against 320 ps. The top
+chains end on reset flops (chain 51 on row 7's descriptor slice s_ready, chain 60 on the bridge's request flop), as
+the floorplan check lists.
+
+Flat timing fails at SS in mode func on one budget line: u_tile_4/in_data[2] arrives 223.2 ps after the tiles' mean
+clock, against its 200 ps. Setup itself is met (+18.8 ps), and every other input group reads 138.6 ps or less. The path
+is row[4].u_ingest_slice/m_data[2], an SDFHx1, through an INVx1 to the tile pin, and the flop's QN also drives the scan
+SI of u_regs/cfg_delim[437], 65 um north. The stitch now orders each chain by the locations of the global placement
+without pins, and the full placement that follows starts again from the centre, so neighbours in a chain end up apart.
+A count of every scan hop, from the previous flop through any buffers to the next SI, read on both routed databases::
+
+  repairs-d: hops 7626: <10 um 7382, 10-20 um 100, 20-50 um 105, >=50 um 39; hops of 20 um or more from a flop with logic loads: 144
+  repairs-b: hops 7626: <10 um 7580, 10-20 um 26, 20-50 um 19, >=50 um 1; hops of 20 um or more from a flop with logic loads: 20
+
+So the new stitch order costs functional timing wherever a long hop loads a port register's QN. The miss stands in
+``signoff/pending`` with its cause. Next: keep the stitch ahead of pin placement for the pins, and order the chains
+again after global placement in the final locations, or stitch only after global placement and place each scan port
+under its chain's end there. Either needs a new top layout, which did not fit in this session.
