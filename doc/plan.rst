@@ -545,9 +545,9 @@ and the registers. A full load takes at most 630 shift cycles, 6.3 us at 100 MHz
 test_mode alone opens.
 
 The RTL ties the scan outputs to 0, and the chains are stitched on the database ahead of repair and the clock tree, so
-that both see them (``flow/tok_tile/stitch.tcl``, ``flow/tok_top/stitch.tcl``): in the tile right after global
-placement, and in the top after the global placement without pins, so that the pin placer then sets each scan port on
-the south edge near its chain's first or last flop and no chain's connection to its port crosses the tile column. A
+that both see them (``flow/tok_tile/stitch.tcl``, ``flow/tok_top/stitch.tcl``): right after global placement. In
+the top each scan port then moves to the free track of the south edge nearest its chain's first or last flop, so that
+no chain's connection to its port crosses the tile column. A
 tile's flops are cut
 into six columns from west to east, and each chain snakes north through its column from the scan ports on the south
 edge. The top's clk flops are taken in one path north up the west strip, south down the east strip and west along the
@@ -555,7 +555,7 @@ south strip, cut into twelve equal runs. The pclk flops form one chain. A top ch
 port in mode func too, since the top's scan outputs have no clamp, so each top chain ends on the flop nearest its end
 that has a synchronous reset and an ungated clock, which moves to the end. Its scan_out is then known once the resets
 have been applied, and no synchronizer's first stage ends a chain. Each port gets a buffer, and the tie cell that held the output low
-is removed, with the synthesis buffer that still stands between it and the port in the top. The flow times scan_en and test_mode as ordinary inputs, so repair buffers the enable and fixes hold on the
+is removed, with any buffer that only it drives. The flow times scan_en and test_mode as ordinary inputs, so repair buffers the enable and fixes hold on the
 shift paths, while sign-off holds them by case analysis in each mode.
 
 RTL freeze

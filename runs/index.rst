@@ -711,3 +711,14 @@ the placed database.
      - 0
      - 28,570 cells synthesized, 44,680 placed; flat setup +18.8 ps at SS func; 121.0 mW
      - ``make_signoff.rst``
+   * - repairs-e
+     - tok_top
+     - placement only, from repairs-d's floorplan, with the stitch after global placement and each scan port moved
+       under its chain's end: scan hops as in repairs-b, every scan_out pin within 1.1 um in x of its chain's end
+     -
+     -
+     -
+     -
+     -
+     - 19 scan hops of 20 um or more on logic outputs (144 in repairs-d)
+     - ``make_signoff.rst``

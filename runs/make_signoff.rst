@@ -539,3 +539,19 @@ So the new stitch order costs functional timing wherever a long hop loads a port
 ``signoff/pending`` with its cause. Next: keep the stitch ahead of pin placement for the pins, and order the chains
 again after global placement in the final locations, or stitch only after global placement and place each scan port
 under its chain's end there. Either needs a new top layout, which did not fit in this session.
+
+repairs-e (placement only)
+--------------------------
+
+The second way was taken in the flow and checked through placement, not routed: the top's stitch runs after global
+placement again, in the final locations, and moves each scan port to the free track of its layer on the south edge
+nearest its chain's first or last flop before the port buffers go in (``move_pin_under`` in
+``flow/tok_top/stitch.tcl``). A check of the stitch on repairs-d's floorplan database, with that run's cell locations
+and pins copied in, found no two signal pins on one track and no net with two drivers. The top's placement stages then
+ran from repairs-d's floorplan in a scratch work folder (6 threads). On the placed database every scan_out pin lies
+within 1.1 um in x of its chain's last flop (chain 51: pin at 144.2 um, last flop row 7's write_enable at 144.3 um in
+the east strip), and the scan hops read as in repairs-b::
+
+  repairs-e: hops 7626: <10 um 7579, 10-20 um 28, 20-50 um 18, >=50 um 1; hops of 20 um or more from a flop with logic loads: 19
+
+No clock tree, routing, sign-off or own script was run on it.

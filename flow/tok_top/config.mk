@@ -74,9 +74,9 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
-# Chains are stitched before pin placement, which then sets each scan port
-# near its chain's end (flow/tok_top/stitch.tcl).
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/tok_top/stitch.tcl
+# Chains are stitched after global placement, and each scan port then moves
+# under its chain's end (flow/tok_top/stitch.tcl).
+export POST_GLOBAL_PLACE_TCL = flow/tok_top/stitch.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
