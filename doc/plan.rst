@@ -91,10 +91,10 @@ window (stage 3) and the CRC state of the one token still open at a window's end
 Enables and skid
 ~~~~~~~~~~~~~~~~
 
-Two registered enables hold the tile. back_en holds stages 4 to 9. front_en holds stages 1 to 3 and is in_ready. front_en
-is low when back_en is low, when the segment stage makes a second pass, or when the ring would rewrite protected text.
-While the front stalls and the back runs, bubbles enter stage 4. Each group has its own clock gate, whose enable is
-forced on during reset.
+Two enables hold the tile. back_en, a flop, holds stages 4 to 9. front_advance, which is back_en while the segment stage
+makes no second pass, holds stages 1 to 3. in_ready is a flop of its own beside the two-entry input buffer, high while
+the buffer has room and the next window would not rewrite protected text in the ring. While the front stalls and the
+back runs, bubbles enter stage 4. Each group has its own clock gate, whose enable is forced on during reset.
 
 back_en is loaded with "the skid's occupancy after this edge is at most 4". Stage 8 can push at most four descriptors
 per edge, and only while back_en is high. If the occupancy after edge t is o(t) <= 4, edge t+1 can bring it to at most
@@ -102,9 +102,10 @@ o(t) + 4 <= 8. If o(t) > 4, back_en is low and edge t+1 pushes nothing. By induc
 so its eight entries cover the one-cycle delay of the registered enable. With m_desc_ready high a dense stream pushes 4
 and pops 4 per edge, the occupancy stays at 4 and back_en stays high, so the skid costs no rate.
 
-The two ready signals across the tile boundary and in_room are the only unregistered boundary inputs. in_ready is
-front_en, and the descriptor slice's s_ready is a flop in the top. Each is used directly, through its clamp, by the
-receiving handshake. Registering either a second time would lose one beat and repeat another at every stall.
+The two ready signals across the tile boundary and in_room are the only unregistered boundary inputs. in_ready is that
+flop beside the tile's input buffer, and the descriptor slice's s_ready is a flop in the top. Each is used directly,
+through its clamp, by the receiving handshake. Registering either a second time would lose one beat and repeat another
+at every stall.
 
 Text ring
 ~~~~~~~~~
