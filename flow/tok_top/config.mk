@@ -100,6 +100,8 @@ export SLEW_MARGIN = 30
 
 # setup ECO (flow/tok_top/eco.tcl), in ps
 export TOP_ECO_SETUP_MARGIN = 15
+# hold margin of the same ECO, in ps
+export TOP_ECO_HOLD_MARGIN = 2
 
 # reports
 export SKIP_REPORT_METRICS = 1
