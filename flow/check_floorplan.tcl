@@ -166,7 +166,7 @@ proc check_scan {} {
 
 
 # Chains as stitched: each from its scan_in port through SI pins and any
-# repair buffers to its scan_out port, at most 800 flops, one clock, not
+# repair buffers, inverters or delay cells to its scan_out port, at most 800 flops, one clock, not
 # ending on a synchronizer's first stage, and every scan flop in one chain.
 proc next_in_chain {net} {
   set found {}
@@ -185,7 +185,7 @@ proc next_in_chain {net} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SI" && [string match SDF* $master]} {
           lappend found [list flop $inst]
-        } elseif {[regexp {^(BUF|INV)} $master] && [$iterm isInputSignal]} {
+        } elseif {[regexp {^(BUF|INV|HB)} $master] && [$iterm isInputSignal]} {
           set output [[$inst findITerm Y] getNet]
           if {$output ne "NULL"} {
             lappend following $output
