@@ -722,3 +722,38 @@ the placed database.
      -
      - 19 scan hops of 20 um or more on logic outputs (144 in repairs-d)
      - ``make_signoff.rst``
+   * - repairs-f
+     - tok_tile
+     - make signoff in the working build from c11a80c, the tile's databases those of make-signoff-h: SIGNOFF OPEN
+       (power goal)
+     - +18.8
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 21,957 cells synthesized, 55.1% routed; 4.16 mW
+     - ``make_signoff.rst``
+   * - repairs-f
+     - tok_top
+     - the same run, the top from synthesis with the stitch after global placement and each scan port under its
+       chain's end: SIGNOFF FAIL (slack: hold -2.9 ps at FF on one scan connection); flat timing FAIL at FF on the
+       same endpoint, the other own scripts PASS (SS func inputs line 129.8 ps)
+     - +40.3
+     - 0
+     - -2.9
+     - 0
+     - 0
+     - 28,570 cells synthesized, 43,704 placed; 121.1 mW
+     - ``make_signoff.rst``
+   * - repairs-g
+     - tok_top
+     - ECO stage of 9089cec (hold step) by its recipe on repairs-f's routed base: every layout check passes, SIGNOFF
+       FAIL on levels and goals only (the tile's GDS merged again after the tile's run); own scripts all PASS with
+       d3ed828's floorplan check
+     - +40.3
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 43,704 placed, 27 buffers to HB2xp67; flat hold +5.0 ps
+     - ``make_signoff.rst``

@@ -555,3 +555,93 @@ the east strip), and the scan hops read as in repairs-b::
   repairs-e: hops 7626: <10 um 7579, 10-20 um 28, 20-50 um 18, >=50 um 1; hops of 20 um or more from a flop with logic loads: 19
 
 No clock tree, routing, sign-off or own script was run on it.
+
+repairs-f
+---------
+
+``make signoff`` (``SIGNOFF_CORES`` 8) in the working build from commit c11a80c, whose flow is that of 3616de3: the
+top's chains stitched after global placement and each scan port moved under its chain's end. The tile's stages and
+databases were those of make-signoff-h, since its inputs did not change; its timing views were written again and the
+top ran from synthesis. The top's placement came out as in repairs-e (the same scan hops). The flow's global route
+had no overflow, its repair ended at +0.9 ps of setup in the flow's timing, and detailed routing ended with 0
+violations after 82 minutes. The ECO stage swapped 33 cells to SLVT (flow setup -14.6 ps to +24.8 ps), and left the
+flow's hold at -2.9 ps. The flow took about 140 minutes to the ECO stage's GDS, and the whole run about 237 minutes.
+Last lines of the logs::
+
+  SIGNOFF OPEN tok_tile (not signed off): 26 passed; open: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF FAIL tok_top (not signed off): 26 passed; failed: slack; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+  check_floorplan tok_tile: PASS
+  check_floorplan tok_top: PASS
+  flat_timing SS func: PASS
+  flat_timing SS shift: PASS
+  flat_timing FF func: FAIL (1)
+  flat_timing FF shift: FAIL (1)
+  SCAN SHIFT PASS
+  FOUR-STATE PASS in 284 s
+
+The top's slack check fails at FF in both modes on one endpoint, by 2.9 ps::
+
+  fail hold/func/FF: -0.002909 ns (at least 0), row[6].u_desc_slice/skid_data[211]$_DFF_P_/QN to row[5].result_data[51]$_DFF_P_/SI; 1 of 17335 endpoints miss, by 0.002909 ns in all
+
+The path is a scan connection from row 6's east strip to row 5's, 36 um, through two BUFx2 hold buffers (hold18658,
+hold14745), and the capture flop's clock comes 63.5 ps after the launch flop's at FF. Flat timing reads the same
+endpoint at FF. Its SS func run passes every budget line, the inputs line at 129.8 ps (u_tile_2/in_data[61]) and
+in_valid at 221.6 ps, so the stitch of 3616de3 cleared repairs-d's miss. The scan hops on the routed top, and each scan
+port against its chain's last flop, read as follows (every scan_out pin lies within 1.1 um in x of its chain's last
+flop)::
+
+  repairs-f: hops 7626: <10 um 7578, 10-20 um 29, 20-50 um 18, >=50 um 1; hops of 20 um or more from a flop with logic loads: 19
+  scan_out[51] pin x 144.2, last flop 144.3,484.1 row\[7\].write_enable$_SDFF_PN0_
+  scan_out[60] pin x 10.0, last flop 8.9,121.8 u_apb_bridge/apb_prdata\[27\]$_SDFF_PP0_
+
+Other figures of the top: setup +40.3 ps, worst electrical slew 280.5 ps (u_regs/_6875_/C, SS) against 320, port
+registers 45.6, 31.7 and 23.3 ps from their mean at SS, TT and FF, clock slew 27.2 ps, drop VDD 1.82%, VSS 1.79%,
+VDD_TOK 0.86%, 43,704 cells placed, 121.08 mW. The tile's figures are those of repairs-d.
+
+repairs-g
+---------
+
+Commit 9089cec adds a hold step to the top's ECO stage (``flow/tok_top/eco.tcl``): on every path within 2 ps of hold,
+a BUFx2 becomes the delay cell HB2xp67 of its flavour, which has the same outline, where the part of the pin under each
+via's M1 pad stays the same and the new cell's other M1 within 36 nm of the pad is also the old cell's, so no wire
+changes; a swap is undone where setup through the cell would fall under the stage's 15 ps margin. A ``make top-eco``
+was started for it and stopped, because the target remakes the tile's timing views and the top then starts again
+from its floorplan. The target's ECO recipe then ran by hand on repairs-f's routed base (same files, same order,
+8 threads), and the top's sign-off (``-j 8``) and ``make own-checks`` ran on its result. The stage, from its log::
+
+  eco before:
+  worst slack max -14.6
+  tns max -35.1
+  worst slack min -2.9
+  eco round 1: 13 paths within 15 ps, 33 cells swapped to SLVT
+  eco hold round 1: 12 paths within 2 ps of hold, 27 buffers changed to HB2xp67
+  eco after:
+  worst slack max 19.6
+  tns max 0.0
+  worst slack min 2.1
+
+Of the buffers on those paths, 16 were kept because a pad would lose part of its pin or meet new metal (hold17494's Y
+pad, for one, lies on the half of a stub that HB2xp67 lacks), and 33 because setup through them would fall under the
+margin.
+The changed cells include hold18658 and hold14745 on repairs-f's failing path.
+
+The top's sign-off then passed every check it had failed or could fail on the layout: slack 42 of 42 (hold at FF
++5.0 ps, on u_regs/cfg_quote[50] to cfg_quote[49] SI; setup +40.3 ps), electrical, LVS and DRC (0 violations)
+among them. It failed ``levels`` and ``goals`` for another reason: the stopped ``make top-eco`` had merged the
+tile's GDS again, so no run of the tile's own had judged that file (``tok_tile: no run of its own has judged this
+GDS``). The top then counted the tiles with no power (87.8 mW, VDD_TOK drop 0%), and the pending power row had nothing
+under it. The own scripts all pass on this layout once the floorplan check follows the chains through HB cells
+(commit d3ed828; before it, the check failed three items: chain 48 stopped at an input buffer that is now an
+HB2xp67, chain 53 ended after 391 flops at a changed hold buffer, and 867 scan flops were in no chain)::
+
+  check_floorplan tok_tile: PASS
+  check_floorplan tok_top: PASS
+  flat_timing SS func: PASS
+  flat_timing SS shift: PASS
+  flat_timing FF func: PASS
+  flat_timing FF shift: PASS
+  SCAN SHIFT PASS
+  FOUR-STATE PASS in 298 s
+
+Flat timing reads setup +18.8 ps at SS and hold +5.0 ps at FF, the inputs budget line at 129.8 ps against 200 and
+in_valid at 221.6 ps against 260.
