@@ -176,40 +176,39 @@ tiles and checks that share with its port budget lines, one for each tile and pi
 earliest at FF.
 
 =====================  =========  ========  ============================================
-Timing, run repairs-b  Setup, SS  Hold, FF  Note
+Timing, run repairs-i  Setup, SS  Hold, FF  Note
 =====================  =========  ========  ============================================
-tok_tile sign-off      +18.8 ps   +10.4 ps
-tok_top sign-off       +30.2 ps   +4.8 ps
-flat, both netlists    +13.1 ps   +4.8 ps   mode func; shift met as well
+tok_tile sign-off      +18.8 ps   +10.4 ps  run repairs-h
+tok_top sign-off       +40.3 ps   +5.0 ps
+flat, both netlists    +18.8 ps   +5.0 ps   mode func, on the same layout in repairs-g;
+                                            shift met as well
 =====================  =========  ========  ============================================
 
-The budgets and the top's share in run repairs-b, counted from the mean clock arrival at each tile's flops:
+The budgets and the top's share in run repairs-g, counted from the mean clock arrival at each tile's flops:
 
 ======================  ======  ===================================
 Budget                  Limit   Top's share, worst tile
 ======================  ======  ===================================
-forward inputs          200 ps  153.0 ps
-in_valid                260 ps  234.8 ps
-desc_ready              250 ps  161.1 ps
-rst_n                   400 ps  251.9 ps
-forward outputs         200 ps  184.5 ps
-desc_valid              300 ps  215.6 ps
-txt_w_valid             300 ps  176.5 ps
-in_ready                750 ps  370.6 ps
-in_room                 750 ps  288.8 ps
-idle                    830 ps  806.8 ps
-inputs, minimum at FF   -30 ps  -21.4 ps
-in_valid, minimum, FF   0 ps    16.7 ps
+forward inputs          200 ps  129.8 ps
+in_valid                260 ps  221.6 ps
+desc_ready              250 ps  127.1 ps
+rst_n                   400 ps  258.0 ps
+forward outputs         200 ps  186.8 ps
+desc_valid              300 ps  231.9 ps
+txt_w_valid             300 ps  197.6 ps
+in_ready                750 ps  357.3 ps
+in_room                 750 ps  288.2 ps
+idle                    830 ps  801.3 ps
+inputs, minimum at FF   -30 ps  -26.7 ps
+in_valid, minimum, FF   0 ps    18.8 ps
 ======================  ======  ===================================
 
 in_valid passes the clamp gate behind the ingest slice's flop, so it has the later budget and a minimum of 0. The
-top's port registers clock 40.7 ps ahead of the tiles' flops on average at SS, which helps the inputs and costs the
+top's port registers clock 42.8 ps ahead of the tiles' flops on average at SS, which helps the inputs and costs the
 outputs. desc_valid and txt_w_valid reach a flop in the top through the clamp and a gate or two, and get 300 ps for
 that reason. Each tile's scan_in comes from a block port that already has its 200 ps input delay in mode func and then
 runs along the column. No flop takes its data while scan_en is 0, so it is timed in mode shift alone.
-``runs/make_signoff.rst`` gives the runs that set these budgets. The later run repairs-d, with the top's chains
-stitched before pin placement, reads the forward inputs line at 223.2 ps (u_tile_4/in_data[2]), over its limit, on a
-port register whose output also drives a long scan hop; that layout is not the reference for these tables.
+``runs/make_signoff.rst`` gives the runs that set these budgets and the layouts that met or missed them.
 
 Power domains
 -------------

@@ -757,3 +757,25 @@ the placed database.
      - 0
      - 43,704 placed, 27 buffers to HB2xp67; flat hold +5.0 ps
      - ``make_signoff.rst``
+   * - repairs-h
+     - tok_tile
+     - sign-off again on repairs-f's tile databases: SIGNOFF OPEN (power goal); the top's run started beside it
+       failed levels and goals, having read the tile's report while the tile's run had emptied it
+     - +18.8
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 22,554 placed; 4.16 mW
+     - ``make_signoff.rst``
+   * - repairs-i
+     - tok_top
+     - sign-off again on repairs-g's top alone: SIGNOFF OPEN (levels and the power goal); every own script PASS on
+       this layout in repairs-g
+     - +40.3
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 43,704 placed; 121.1 mW
+     - ``make_signoff.rst``

@@ -645,3 +645,36 @@ HB2xp67, chain 53 ended after 391 flops at a changed hold buffer, and 867 scan f
 
 Flat timing reads setup +18.8 ps at SS and hold +5.0 ps at FF, the inputs budget line at 129.8 ps against 200 and
 in_valid at 221.6 ps against 260.
+
+repairs-h and repairs-i
+-----------------------
+
+Sign-off of both levels again on the databases of repairs-f (tile) and repairs-g (top), unchanged. In repairs-h the
+tile's run (``-j 7``) and the top's (``-j 8``) were started together; the tile's run ended SIGNOFF OPEN on its power
+goal with the figures of repairs-d, and the top's failed ``levels`` and ``goals`` as in repairs-g, because it read the
+tile's report at its start, while the tile's run had emptied its folder. The top's run then ran alone (repairs-i,
+``-j 12``). Last lines::
+
+  SIGNOFF OPEN tok_tile (not signed off): 26 passed; open: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF OPEN tok_top (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+==============================  ===================  ===================
+Figure (sign-off extraction)    repairs-d            repairs-i
+==============================  ===================  ===================
+tile setup, hold                +18.8 ps, +10.4 ps   +18.8 ps, +10.4 ps
+top setup, hold                 +52.7 ps, +2.9 ps    +40.3 ps, +5.0 ps
+port registers, SS, TT, FF      45.4, 31.9, 23.9 ps  45.6, 31.7, 23.3 ps
+clock slew, TT                  24.2 ps              27.2 ps
+drop VDD, VSS, VDD_TOK          1.84, 1.79, 0.86%    1.82, 1.79, 0.86%
+power, tile and block           4.16, 121.0 mW       4.16, 121.1 mW
+top slew, worst pin (SS)        261.8 ps             280.5 ps (u_regs/_6875_/C)
+top cells placed                44,680               43,704
+flat setup, SS func             +18.8 ps             +18.8 ps (repairs-g)
+in_valid budget line (260)      242.3 ps             221.6 ps (repairs-g)
+inputs budget line (200)        223.2 ps             129.8 ps (repairs-g)
+flat hold, FF                   +2.9 ps              +5.0 ps (repairs-g)
+four-state simulation           PASS                 PASS (repairs-g)
+==============================  ===================  ===================
+
+Both levels are SIGNOFF OPEN, open only on the power goals (``levels`` at the top follows the tile's open goal), and
+every own script passes on this layout (repairs-g).

@@ -20,17 +20,17 @@ tok_top,bench_dense_end_ns,5384
 tok_top,bench_dense_start_ns,4864
 tok_top,bench_ingest_gbytes_per_s,64
 tok_top,bench_latency_cycles,12
-tok_top,cell_area_um2,6027.65
+tok_top,cell_area_um2,5972.43
 tok_top,core_area_um2,78915.7
 tok_top,die_area_um2,79629
 tok_top,excepted_endpoints,3648
 tok_top,exceptions,22
-tok_top,hold_slack_ns,0.00289
+tok_top,hold_slack_ns,0.00498
 tok_top,max_delays_ns,5
 tok_top,multicycles,10
 tok_top,period_ns,1
-tok_top,power_mw,120.963
-tok_top,setup_slack_ns,0.052666
+tok_top,power_mw,121.075
+tok_top,setup_slack_ns,0.040264
 tok_top,synth_cells,28570
 tok_top,timed_endpoints,40055
-tok_top,wire_length_um,387544
+tok_top,wire_length_um,374514
